@@ -86,7 +86,8 @@ The angle table ``A[i] = round(atan(2^-i) / pi * 2^15)`` is:
    8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
 
 ``v`` is the velocity as a signed fraction of the Nyquist velocity, in units of
-1/128 (``res_velocity``). An R1 of zero gives 0.
+1/128 (``res_velocity``). When ``X0`` and ``Y0`` are both 0 the iterations are
+skipped and ``v`` is 0.
 
 Depth smoother and cutoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~
