@@ -214,9 +214,12 @@ Configuration port
 
 A request transfers when ``cfg_valid`` and ``cfg_ready`` are both high. Each
 accepted request gets exactly one response cycle with ``cfg_rvalid`` high,
-within 8 cycles, in request order. Writes report only ``cfg_error``; reads
-return ``cfg_rdata`` and ``cfg_error``. A request with ``cfg_error`` set
-changed nothing.
+within 8 cycles. Only one request is outstanding at a time: the requester
+raises ``cfg_valid`` again only after the response. Writes report only
+``cfg_error``; reads return ``cfg_rdata`` and ``cfg_error``. A request with
+``cfg_error`` set changed nothing. ``cfg_ready`` is high whenever the slice is
+out of reset and no coefficient read is under way, so the four slices accept a
+broadcast in the same cycle.
 
 .. list-table:: Slice configuration space (word addresses)
    :header-rows: 1
