@@ -185,8 +185,9 @@ All slice ports are synchronous to ``clk`` but ``rst_n``.
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 3
-     - run finished (cleared by ``bist_start``); sticky fail of ``u_bank_a``,
-       ``u_bank_b``, ``u_coef`` in bits 0, 1, 2
+     - run finished, three cycles after the last compare (cleared by
+       ``bist_start``); sticky fail of ``u_bank_a``, ``u_bank_b``, ``u_coef``
+       in bits 0, 1, 2; ``bist_start`` is given only while the slice is idle
 
 IQ port
 ~~~~~~~
@@ -249,8 +250,8 @@ broadcast in the same cycle.
      - SLICE_STATUS
      - RO
      -
-     - bit 0 idle, bit 1 waiting at the start barrier, bits 3:2 next ensemble
-       number, bit 4 BIST busy
+     - bit 0 idle, bit 1 ``ensemble_wait``, bits 3:2 next ensemble number,
+       bit 4 BIST busy
 
 Other addresses, writes to SLICE_STATUS, and accesses marked idle only while
 the slice is not idle end with ``cfg_error``. A slice is idle when it holds no
@@ -274,14 +275,16 @@ APB register map
      - CTRL
      - RW
      - ``pclk``
-     - bit 0 ENABLE. Reset 0 by ``presetn``; also cleared by a core reset
+     - bit 0 ENABLE. Reset 0 by ``presetn``; cleared and held at 0 while the
+       core is in reset, so a write then has no effect
    * - 0x0004
      - STATUS
      - RO, W1C
      - ``pclk``
-     - bit 0 CORE_RESET, sticky, set when the core enters reset, write 1 to
-       clear; bit 1 CORE_IN_RESET, live; bit 2 ABORTED, sticky, set when an
-       access ended with ``pslverr`` because of a core reset, write 1 to clear
+     - bit 0 CORE_RESET, sticky, set while the core is in reset (so it reads 1
+       after power-up), write 1 to clear; bit 1 CORE_IN_RESET, live; bit 2
+       ABORTED, sticky, set when an access (waiting or new) ended with
+       ``pslverr`` because of a core reset, write 1 to clear
    * - 0x0100
      - CORE_STATUS
      - RO, W1C
@@ -297,7 +300,8 @@ APB register map
      - broadcast
      - as the slice space
      - ``clk``
-     - writes go to all four slices in the same cycle; reads return slice 0
+     - writes go to all four slices in the same cycle; reads go to all four
+       and return slice 0's data; the error is that of any slice
 
 Any other address ends with ``pslverr``. A ``pclk``-domain register answers with
 ``pready`` high in the first access cycle. A ``clk``-domain access crosses the
@@ -331,10 +335,12 @@ Where requests meet
      - the core side finishes the access that it has already taken, with the
        address and data that were loaded (they have no reset); its response is
        discarded. After ``presetn`` the APB side starts no new bridge access
-       until the acknowledge of the old one has returned to 0, holding
+       until the acknowledge has been low for eight ``pclk`` cycles, holding
        ``pready`` low meanwhile.
-   * - MBIST start while the block is enabled, not idle, or MBIST is busy
+   * - MBIST start while the block is enabled or not idle
      - refused: the MBIST status shows refused and done, no macro is touched
+   * - MBIST start while MBIST is busy
+     - refused; done with the refused bit comes when the running march ends
    * - CTRL.ENABLE set while MBIST is busy
      - accepted, but no ``ensemble_start`` is given until the run is done
    * - Bank swap against the writer
@@ -350,7 +356,8 @@ Where requests meet
        their skid buffers once both buffers are full
    * - ``res_ready`` low in cycle t
      - up to two more results can arrive (cycles t and t + 1); the skid buffer
-       has room for them, so none is lost or taken twice
+       has four entries and keeps ``res_ready`` high only while at most one is
+       in use, so none is lost or taken twice
 
 Resets
 ------

@@ -174,7 +174,11 @@ At the full gate rate the beamformer offers eight samples every
 lanes take to process an ensemble. A bank is released to the writer right after
 the slow-time read of its gate 127, not at the last result, so the ping-pong
 needs no spare ensemble. The writer's look at each first sample and the
-``iq_ready`` round trip must fit in what is left. At the full rate the
+``iq_ready`` round trip must fit in what is left: at plan the bank is free 29
+cycles before the next ensemble's first sample is due. The look costs about six
+cycles at each first sample, and a source at the full rate makes them up during
+the fill, where ``iq_ready`` stays high. The paced source of the workload
+therefore offers each sample at its slot, or at once when it is late. At the full rate the
 sustained result interval is exactly ``64 / LANES`` cycles a gate. When samples
 arrive faster, ``iq_ready`` stays low while both banks are busy.
 
@@ -189,8 +193,8 @@ Block enable
 There is one enable for the whole block (``CTRL.ENABLE``). It acts only at the
 start barrier: while it is 0 no ``ensemble_start`` is given. Clearing it lets
 every ensemble already started finish. The block is idle when it is disabled,
-no ensemble is started but unfinished, every result has left the slices and no
-memory BIST runs. Coefficient accesses and threshold and smoothing writes are
+no ensemble is started but unfinished, every result has left the block on the
+result stream and no memory BIST runs. Coefficient accesses and threshold and smoothing writes are
 accepted only while the block is idle, so configuration never meets the lanes'
 coefficient fetch on the single-port ``u_coef`` bank.
 
@@ -286,8 +290,10 @@ block reports not idle, holds off ``ensemble_start`` and ends every access
 that the idle rule guards with ``pslverr``. A run overwrites every memory, so
 the coefficients must be loaded again after it.
 
-Done is set two cycles after the last compare, with the 14 fail bits and the
-refused bit held stable behind it. Done alone crosses into ``tck`` through a
+Done is set no earlier than two cycles after the last compare, with the 14 fail
+bits and the refused bit held stable behind it. A start that comes while a run
+is busy is refused, and its answer (done with the refused bit) comes when the
+run ends. Done alone crosses into ``tck`` through a
 synchronizer. The TAP's own done flag is cleared in ``tck`` when a start is
 updated, and is set again only after the synchronized done has been seen low
 and then high, so a status read right after a new start never returns the
@@ -351,8 +357,10 @@ Test mode comes from the TAP's SCAN_SETUP update register. It is not scanned,
 is cleared by ``trst_n`` and in the Test-Logic-Reset state, and is static while
 the core clock runs, so it crosses as a static signal without a synchronizer.
 ``clk`` must be stopped while test mode changes. In test mode the reset
-synchronizers are bypassed, so ``rst_n`` and ``presetn`` drive the reset pins
-directly, and the macro clocks are stopped.
+synchronizers of ``clk`` and ``pclk`` are bypassed, so ``rst_n`` and
+``presetn`` drive the reset pins directly, and the macro clocks are stopped. The
+``tck`` reset synchronizer is never bypassed, because the TAP is not scanned and
+holds test mode itself.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,164 @@
+Physical plan
+=============
+
+The slice is hardened once and placed four times in the top. This page derives
+the outlines, the memory and port timing budgets, the clock structure and the
+power grid from the specification's targets. Figures that come from a layout
+run name that run; the run records are in ``runs/``.
+
+Slice floorplan
+---------------
+
+The three macros of a slice take 393,385 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Size (um)
+     - Area (um2)
+     - Place
+     - Orientation
+   * - ``u_bank_a``
+     - 784.48 x 191.34
+     - 150,102
+     - south-west corner
+     - MX, pins up
+   * - ``u_bank_b``
+     - 784.48 x 191.34
+     - 150,102
+     - north-west corner
+     - R0, pins down
+   * - ``u_coef``
+     - 784.48 x 118.78
+     - 93,180
+     - south-east corner
+     - MX, pins up
+
+All macro pins are on one long edge, with data spread over the full width and
+address and controls at the centre, and the macros block Metal1 to Metal4. The
+two banks face each other across a west band, which holds the corner-turn
+writer, the read capture registers and the read control, and IQ enters that
+band from the west edge. ``u_coef`` faces the processing region above it,
+where the velocity estimator, the smoother and the lanes sit. Results leave on
+the east edge at mid-height, and configuration, test, clock and reset pins sit
+on the north edge east of ``u_bank_b``, nearest the top's logic. No signal has
+to cross a macro.
+
+Utilization counts cells and macros over the core, on the placed design after
+scan. The outline is sized from the scan-inserted cell area plus 18% for the
+clock tree and timing repair:
+
+.. code-block:: text
+
+   core area = (393,385 um2 + 1.18 * scan-inserted cell area) / 0.56
+
+The south edge holds ``u_bank_a`` and ``u_coef`` side by side (1,569 um plus a
+halo between them), which fixes the width; the height follows from the area.
+
+Memory timing budget
+--------------------
+
+At the slow corner the read path of ``u_bank_a`` and ``u_bank_b`` leaves:
+
+.. code-block:: text
+
+   8.51 ns period
+   - 6.80 ns clock to output (6.48 ns plus the 5% derate)
+   - 0.26 ns setup uncertainty
+   - 0.30 ns scan flop setup
+   = 1.15 ns for the wire to the capture register and clock skew
+
+``A_DOUT`` therefore goes straight into a capture register placed at the pins.
+``u_coef`` (5.22 ns) leaves 2.47 ns, and ``u_reorder_a`` and ``u_reorder_b``
+(6.45 ns) 1.18 ns. The macros' inputs need up to 1.05 ns of hold at the slow
+corner at a small clock slew and about 1.4 ns at a large one. Clocking each
+macro about 0.5 ns ahead of the registers around it takes 0.5 ns off the hold
+need and gives it to the read path.
+
+Slice port budgets
+------------------
+
+Every slice port is registered on its own side, so each budget is the share of
+the period that the path outside the slice takes. The top's budgets are the
+specification's; the slice's follow from them and from the floorplan of the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Derivation
+   * - ``iq_*``
+     - 3.5 in and out
+     - the top's 3.0 ns at its west edge plus 0.5 ns for its port buffer and
+       the wire to the slice's west edge
+   * - ``res_*``
+     - 2.0 in and out
+     - the top's skid registers stand beside the slice's east edge
+   * - ``cfg_*``, ``ensemble_*``, ``bist_*``
+     - 3.0 in and out
+     - the top's logic lies in the channel and the east column, up to about
+       1.5 mm of wire from the north pins
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 23 in ``shift``
+     - the top's 22 ns plus 1 ns of wire and buffering
+
+Clocks
+------
+
+``clk`` enters each slice on its north edge. A trunk runs from the port to the
+first level of clock gates at twice the default width and spacing on Metal4
+and Metal5; the tree builder makes the tree below the gates. The macro clocks
+branch off the trunk ahead of the register tree, so each macro is clocked
+about 0.5 ns before its registers. ``pclk`` and ``tck`` exist only at the top.
+
+Power grid
+----------
+
+A slice has Metal1 rails, Metal5 straps that cross the macros' Metal4 supply
+pins, and TopMetal1 straps, which are its supply pins. The top adds TopMetal2
+straps across the die, joined to the slices' TopMetal1, and takes its supply
+from five taps a rail on TopMetal2: three on the north edge and two on the
+south.
+
+The static drop limit is 2% at 1.25 times the peak workload's power. Drop
+scales with current, so at the workload's own power the total is 1.6%, shared
+as 0.6% in the slice and 1.0% at the top. The top's share is the larger
+because its vertical feed over nearly 4 mm from taps on two edges dominates,
+while each slice is covered by its own TopMetal1 pins.
+
+Supply current density must stay under 70% of 0.6 times the technology LEF's
+DC limit, which is 0.42 of that limit, in every wire and via at peak workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - Derated limit (0.42)
+   * - Metal1
+     - 1 mA/um
+     - 0.42 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.84 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.168 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.588 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 6.3 mA/um
+   * - TopVia2
+     - 10 mA a cut
+     - 4.2 mA a cut
+   * - TopMetal2
+     - 16 mA/um
+     - 6.72 mA/um
+
+The binding places are the Via4 cuts onto the macros' Metal4 pins, the Metal1
+rails and the TopVia2 cuts at the taps.
