@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is setup at
+the slow corner (worst of ``func`` and ``bist``) and hold at the fast corner,
+in ns; TNS in ns; area is the placed cell area without macros. A dash means
+that the run did not reach the stage that gives the figure. Records of the
+runs that decided something are linked from the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - ``pid_slice``
+     - synthesis, ``LANES`` 1, 2, 4
+     - estimate only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`lanes`
+   * - r02
+     - ``pid_slice``
+     - global placement, not timing-driven
+     - -0.733
+     - -12.6
+     - -
+     - -
+     - -
+     - -
+     - :doc:`placement`
+   * - r03
+     - ``pid_slice``
+     - global placement and repair, timing-driven
+     - +0.777
+     - 0
+     - -
+     - -
+     - -
+     - 336,002 (scan swapped, before repair)
+     - :doc:`placement`
+   * - r04
+     - ``pid_top``
+     - global placement, not timing-driven
+     - -2.87
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`placement`
+   * - r05
+     - ``pid_top``
+     - global placement and repair, timing-driven, layout slew limit
+     - +0.424
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - :doc:`placement`
