@@ -1,0 +1,4 @@
+# Placed netlist
+
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_FILE)
