@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Run a Tcl script in the router
-#
-# Usage: tools/run_router.sh SCRIPT
-# The script reads its inputs from the environment, as the flow's scripts do.
+# Tcl script in the router
 
 set -euo pipefail
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Four-state simulation with the kit's cell models
-#
-# Usage: tools/simulate.sh TOP FILE_LIST [+PLUSARG ...]
-# FILE_LIST holds one source a line. The standard-cell models are read as a
-# library with their specify blocks off, so a netlist runs from X at zero delay.
 
 set -euo pipefail
 
@@ -25,6 +21,7 @@ for model in $cell_models/sg13g2_stdcell.v $cell_models/sg13g2_udp.v $file_list;
   [ -f $model ] || { echo "simulate: $model is missing" >&2; exit 3; }
 done
 
+# The cell models are read with their specify blocks off, so a netlist runs from X at zero delay.
 exec $simulator sim -f $file_list --top $top --timescale 1ns/1ps -nospecify \
   -v $cell_models/sg13g2_stdcell.v -v $cell_models/sg13g2_udp.v \
   --threads $threads --build-threads $threads --seed 1 "$@"
