@@ -48,3 +48,6 @@ EQUIV_CONSTANTS_functional := scan_en: 0, test_mode: 0
 EQUIV_KEYS_functional :=
 EQUIV_CONSTANTS_test_mode := scan_en: 0
 EQUIV_KEYS_test_mode := control_rule: off
+
+# Bound the tree's skew: without a limit the tree builder spends skew on the data paths.
+CTS_TOOL_ARGS := -max_skew 0.15
