@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tests/checks.mk
 
 LEVEL ?= pid_slice
 LEVELS := pid_slice pid_top
@@ -33,8 +34,11 @@ CLOCKS_pid_top := clk pclk tck
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth place place-stages eqcheck eqcheck-inputs early check-floorplan check-floorplan-bad bench model ci clean
+.PHONY: synth place place-stages cts grt route final layout layout-stages views check-clock-trunks \
+  check-clock-trunks-bad signoff-quick signoff-full equivalence equivalence-inputs early check-floorplan check-floorplan-bad bench model ci clean
 
 # synthesis
 SYNTH_DIR := $(OUT)/synth
@@ -55,7 +59,11 @@ $(SYNTH_STAMP):
 ORFS_WORK := $(abspath $(OUT))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 PLACE_DIR := $(OUT)/place
-PLACE_INPUTS := $(wildcard flow/$(LEVEL)/* flow/scripts/* constraints/$(LEVEL)/*) tools/tools.mk
+LAYOUT_FILES_cts := $(wildcard flow/$(LEVEL)/cts*)
+LAYOUT_FILES_grt := $(wildcard flow/$(LEVEL)/route*)
+LAYOUT_FILES_final := $(wildcard flow/scripts/stage_*.tcl)
+PLACE_INPUTS := $(filter-out $(LAYOUT_FILES_cts) $(LAYOUT_FILES_grt) $(LAYOUT_FILES_final) flow/scripts/slice_views.tcl,\
+  $(wildcard flow/$(LEVEL)/* flow/scripts/* constraints/$(LEVEL)/*)) tools/tools.mk
 PLACE_STAMP := $(PLACE_DIR)/.stamp-$(call hash_of,$(SYNTH_STAMP) $(PLACE_INPUTS))
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -71,7 +79,7 @@ place:
 place-stages: $(PLACE_STAMP)
 
 $(PLACE_STAMP): | $(SYNTH_STAMP)
-	rm -rf $(ORFS_WORK) $(PLACE_DIR)
+	rm -rf $(ORFS_WORK) $(PLACE_DIR) $(addprefix $(OUT)/,$(LAYOUT_STAGES))
 	mkdir -p $(ORFS_RESULTS) $(PLACE_DIR)
 	cp $(SYNTH_DIR)/$(LEVEL).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/$(LEVEL)/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -95,18 +103,137 @@ $(PLACE_STAMP): | $(SYNTH_STAMP)
 	done
 	touch $@
 
+# clock tree, global route, detailed route and final stages
+# Each stage goes on from the database of the one before, in the same work folder, and is stamped with
+# the hash of that stamp and of its own inputs, so a change reruns the stage that it touches and the
+# ones after it. A stage removes the flow's results of its own and of every later stage before it runs.
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  WORK_HOME=$(ORFS_WORK) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(PNR_TOOL) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(LEVEL).v) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  $(foreach file,1_2_yosys.v 1_2_yosys.sdc,-o $(ORFS_RESULTS)/$(file))
+LAYOUT_STAGES := cts grt route final
+LAYOUT_PREVIOUS_cts := $(PLACE_STAMP)
+LAYOUT_RESULTS_cts := 4_1_cts.odb 4_cts.odb
+LAYOUT_KEEP_cts := 3_place.odb 3_place.sdc
+LAYOUT_TARGET_cts := cts
+LAYOUT_RESULTS_grt := 5_1_grt.odb
+LAYOUT_KEEP_grt := 4_cts.odb 4_cts.sdc
+LAYOUT_TARGET_grt := grt
+LAYOUT_RESULTS_route := 5_2_route.odb 5_3_fillcell.odb 5_route.odb
+LAYOUT_KEEP_route := 5_1_grt.odb 5_1_grt.sdc
+LAYOUT_TARGET_route := route
+LAYOUT_RESULTS_final := 6_final.odb
+LAYOUT_KEEP_final := 5_route.odb 5_route.sdc
+LAYOUT_TARGET_final := finish
+LAYOUT_CLEAN_cts := 4_* 5_* 6_* route.guide
+LAYOUT_CLEAN_grt := 5_* 6_* route.guide
+LAYOUT_CLEAN_route := 5_2_* 5_3_* 5_route* 6_*
+LAYOUT_CLEAN_final := 6_*
+LAYOUT_LATER_cts := grt route final
+LAYOUT_LATER_grt := route final
+LAYOUT_LATER_route := final
+LAYOUT_LATER_final :=
+LAYOUT_WNS_LIMIT_cts := -0.1
+LAYOUT_WNS_LIMIT_grt := -0.25
+LAYOUT_WNS_LIMIT_route := -0.1
+LAYOUT_WNS_LIMIT_final := -0.1
+LAYOUT_PREVIOUS_grt = $(LAYOUT_STAMP_cts)
+LAYOUT_PREVIOUS_route = $(LAYOUT_STAMP_grt)
+LAYOUT_PREVIOUS_final = $(LAYOUT_STAMP_route)
+$(foreach stage,$(LAYOUT_STAGES),$(eval LAYOUT_STAMP_$(stage) := $(OUT)/$(stage)/.stamp-$$(call hash_of,$$(LAYOUT_PREVIOUS_$(stage)) $$(LAYOUT_FILES_$(stage)))))
+LAYOUT_EXTRA_final = cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final/$(LEVEL).gds && \
+  cp $(ORFS_RESULTS)/6_final.v $(OUT)/final/$(LEVEL).v && cp $(ORFS_RESULTS)/6_final.sdc $(OUT)/final/$(LEVEL).sdc
+
+# Runs of one level share its work folder, so callers wait for each other as for placement.
+$(LAYOUT_STAGES) layout:
+	@mkdir -p build/flow
+	flock build/flow/.$(LEVEL).place.lock $(MAKE) --no-print-directory layout-stages LEVEL=$(LEVEL) \
+	  LAYOUT_GOAL=$(if $(filter layout,$@),final,$@)
+
+layout-stages: $(LAYOUT_STAMP_$(LAYOUT_GOAL))
+
+define LAYOUT_STAGE
+$$(LAYOUT_STAMP_$(1)): | $$(LAYOUT_PREVIOUS_$(1))
+	@echo "layout: stage $(1) of $$(LEVEL)"
+	rm -rf $$(addprefix $$(OUT)/,$(1) $$(LAYOUT_LATER_$(1))) $$(addprefix $$(ORFS_RESULTS)/,$$(LAYOUT_CLEAN_$(1)))
+	mkdir -p $$(OUT)/$(1)
+	date +%s > $$(OUT)/$(1)/start
+	$$(ORFS_MAKE) $$(foreach file,$$(LAYOUT_KEEP_$(1)),-o $$(ORFS_RESULTS)/$$(file)) $$(LAYOUT_TARGET_$(1)) \
+	  > $$(OUT)/$(1)/flow.log 2>&1 || { tail -40 $$(OUT)/$(1)/flow.log; exit 1; }
+	cp $$(ORFS_RESULTS)/$$(lastword $$(LAYOUT_RESULTS_$(1))) $$(OUT)/$(1)/$$(LEVEL).odb
+	STAGE_ODB=$$(OUT)/$(1)/$$(LEVEL).odb STAGE_DEF=$$(OUT)/$(1)/$$(LEVEL).def \
+	  $$(PNR_RUN) flow/scripts/write_stage_def.tcl > $$(OUT)/$(1)/def.log
+	STAGE=$(1) STAGE_ODB=$$(OUT)/$(1)/$$(LEVEL).odb STAGE_LIBS_slow="$$(SLOW_LIBS)" STAGE_LIBS_fast="$$(FAST_LIBS)" \
+	  LEVEL=$$(LEVEL) PLATFORM_DIR=$$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_WNS_LIMIT=$$(LAYOUT_WNS_LIMIT_$(1)) \
+	  $$(PNR_RUN) flow/scripts/stage_timing.tcl 2>&1 | tee $$(OUT)/$(1)/timing.log | grep -E "^(stage|FAIL)"
+	PICTURE_LEFS="$$(CHECK_LEFS)" PICTURE_DEF=$$(OUT)/$(1)/$$(LEVEL).def PICTURE_PNG=$$(OUT)/$(1)/$$(LEVEL).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $$(OUT)/$(1)/picture.log 2>&1
+	$$(or $$(LAYOUT_EXTRA_$(1)),true)
+	$$(if $$(filter final,$(1)),$$(MAKE) --no-print-directory check-clock-trunks TRUNK_ODB=$$(OUT)/final/$$(LEVEL).odb \
+	  > $$(OUT)/final/check_clock_trunks.log 2>&1 || { tail -30 $$(OUT)/final/check_clock_trunks.log; exit 1; })
+	echo "layout: stage $(1) took $$$$(( $$$$(date +%s) - $$$$(cat $$(OUT)/$(1)/start) )) s" | tee $$(OUT)/$(1)/runtime
+	touch $$@
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call LAYOUT_STAGE,$(stage))))
+
+# views of the routed slice for the top, each corner in its own session
+VIEWS_DIR := build/flow/pid_slice/views
+VIEWS_ODB := build/flow/pid_slice/final/pid_slice.odb
+VIEW_CORNERS := slow typ fast
+SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+VIEW_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SLICE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+VIEW_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SLICE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+VIEW_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SLICE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+views:
+	$(MAKE) final LEVEL=pid_slice
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views: pid_slice at the $$corner corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/pid_slice/flow.sdc \
+	    VIEW_LIBS="$(VIEW_LIBS_$$corner)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(PNR_RUN) flow/scripts/slice_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	grep -m1 SIZE $(VIEWS_DIR)/pid_slice.lef
+
+# clock trunk rules on the routed slice
+TRUNK_ODB ?= build/flow/pid_slice/final/pid_slice.odb
+
+check-clock-trunks:
+	CHECK_ODB=$(TRUNK_ODB) $(PNR_RUN) scripts/check_clock_trunks.tcl
+
+# The same check asked for three times the default width must fail.
+check-clock-trunks-bad:
+	mkdir -p build/flow/pid_slice/bad
+	if TRUNK_WIDTH_FACTOR=3 $(MAKE) check-clock-trunks > build/flow/pid_slice/bad/trunks.log 2>&1; then \
+	  echo "check-clock-trunks passed a trunk asked at three times the width"; exit 1; \
+	fi
+	grep -m3 "FAIL: .* wide on Metal" build/flow/pid_slice/bad/trunks.log
+	@echo "check-clock-trunks rejected the trunk at three times the width, as it must"
+
+# sign-off of the routed slice: a quick run between layouts, a whole one at the end
+signoff-quick:
+	signoff run signoff/pid_slice.toml --only slack,electrical,clocks --out build/signoff_slice_quick -j $(THREADS)
+
+signoff-full:
+	signoff run signoff/pid_slice.toml --out build/signoff_slice_full -j $(THREADS)
+
 # equivalence of the placed slice with its RTL
 EQUIV_DIR := build/flow/pid_slice/equivalence
 
 # The job files are written as this recipe expands, so their folder is made by the step before it.
-eqcheck: eqcheck-inputs
+equivalence: equivalence-inputs
 	$(foreach job,$(EQUIV_JOBS),$(file > $(EQUIV_DIR)/$(job).yaml,$(call EQUIV_JOB,pid_slice,$(SLOW_LIBS),clk,$(EQUIV_CONSTANTS_$(job)),$(job),$(EQUIV_KEYS_$(job)))))
 	for job in $(EQUIV_JOBS); do \
 	  echo "equivalence: job $$job"; \
 	  (cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) $$job.yaml) || exit 1; \
 	done
 
-eqcheck-inputs:
+equivalence-inputs:
 	$(MAKE) place LEVEL=pid_slice
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -171,22 +298,37 @@ ci: model
 	$(MAKE) place LEVEL=pid_slice
 	$(MAKE) check-floorplan LEVEL=pid_slice
 	$(MAKE) check-floorplan-bad
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) place-top
 	$(MAKE) check-floorplan-top-bad
 	$(MAKE) early
+	$(MAKE) reset-x
+	$(MAKE) reset-x-bad
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-bad
 
 # ---------------------------------------------------------------------------
 # top level: pid_top with the four slices as hardened blocks
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract place-top check-floorplan-top check-floorplan-top-bad
+.PHONY: abstract place-top cts-top grt-top route-top final-top top-stage check-floorplan-top \
+  check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
 
-# slice abstract: LEF and one timing view a corner, each in its own session
-SLICE_ODB ?= build/flow/pid_slice/place/pid_slice.odb
+TOP_THREADS := 5
+
+# slice views: the routed slice's once they are all written, else an abstract of the placed slice
+# Until the routed views exist, the abstract follows the slice's latest stage, so that the top's tree
+# sees the slice's own clock tree as soon as it is built.
+SLICE_STAGE ?= $(firstword $(foreach stage,final route grt cts place,$(if $(wildcard build/flow/pid_slice/$(stage)/pid_slice.odb),$(stage))) place)
+SLICE_ODB ?= build/flow/pid_slice/$(SLICE_STAGE)/pid_slice.odb
 ABSTRACT_DIR := build/flow/pid_slice/abstract
 ABSTRACT_STAMP := $(ABSTRACT_DIR)/.stamp
 ABSTRACT_CORNERS := slow typ fast
+FINAL_VIEWS_DIR := build/flow/pid_slice/views
+SLICE_VIEW_FILES := pid_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),pid_slice_$(corner).lib)
+FINAL_VIEWS_MISSING := $(strip $(foreach file,$(SLICE_VIEW_FILES),$(if $(wildcard $(FINAL_VIEWS_DIR)/$(file)),,$(file))))
+SLICE_VIEWS := $(if $(FINAL_VIEWS_MISSING),$(ABSTRACT_DIR),$(FINAL_VIEWS_DIR))
+SLICE_GDS_FILE := $(wildcard $(FINAL_VIEWS_DIR)/pid_slice.gds)
 ABSTRACT_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ABSTRACT_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -194,48 +336,104 @@ ABSTRACT_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
 ABSTRACT_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-abstract: $(ABSTRACT_STAMP)
+abstract: $(if $(FINAL_VIEWS_MISSING),$(ABSTRACT_STAMP))
+	@echo "abstract: slice views from $(SLICE_VIEWS)"
+	grep -m1 SIZE $(SLICE_VIEWS)/pid_slice.lef
 
 $(ABSTRACT_STAMP): $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/pid_slice_$(corner).lib)
 	grep -m1 SIZE $(ABSTRACT_DIR)/pid_slice.lef
 	touch $@
 
 # The slow corner's session also writes the LEF.
-$(ABSTRACT_DIR)/pid_slice_%.lib: flow/pid_top/abstract.tcl $(wildcard constraints/pid_slice/*.sdc) $(wildcard $(SLICE_ODB))
+# A marker names the slice stage, so the views are written again when the abstract moves to a later one.
+$(ABSTRACT_DIR)/.from-%:
+	mkdir -p $(ABSTRACT_DIR)
+	rm -f $(ABSTRACT_DIR)/.from-*
+	touch $@
+
+$(ABSTRACT_DIR)/pid_slice_%.lib: flow/pid_top/abstract.tcl $(wildcard constraints/pid_slice/*.sdc) $(wildcard $(SLICE_ODB)) \
+  $(ABSTRACT_DIR)/.from-$(SLICE_STAGE)
 	test -f $(SLICE_ODB) || $(MAKE) place LEVEL=pid_slice
 	mkdir -p $(ABSTRACT_DIR)
-	@echo "abstract: pid_slice at the $* corner"
-	ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_ODB=$(SLICE_ODB) \
+	@echo "abstract: pid_slice at the $* corner, from its $(SLICE_STAGE) database"
+	ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_ODB=$(SLICE_ODB) ABSTRACT_STAGE=$(SLICE_STAGE) \
 	  ABSTRACT_SDC=constraints/pid_slice/flow.sdc ABSTRACT_LIBS="$(ABSTRACT_LIBS_$*)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  $(PNR_RUN) flow/pid_top/abstract.tcl > $(ABSTRACT_DIR)/$*.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$*.log; exit 1; }
+	  $(TOP_PNR_RUN) flow/pid_top/abstract.tcl > $(ABSTRACT_DIR)/$*.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$*.log; exit 1; }
+	grep -E "^abstract:" $(ABSTRACT_DIR)/$*.log || true
 
-# top placement, with the slice views of the abstract
+# top layout, with the slice views; each stage keeps its database and DEF in its own folder
 TOP_OUT := build/flow/pid_top
 TOP_ORFS := $(abspath $(TOP_OUT))/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/pid_top/base
 TOP_PLACE := $(TOP_OUT)/place
 TOP_RTL_FILES := $(shell awk '!seen[$$0]++' rtl/common.f rtl/slice.f rtl/top.f 2>/dev/null)
-TOP_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(ABSTRACT_DIR)/pid_slice_slow.lib
+TOP_CORNER_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(SLICE_VIEWS)/pid_slice_slow.lib
+TOP_CORNER_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(SLICE_VIEWS)/pid_slice_fast.lib
+TOP_SLOW_LIBS := $(TOP_CORNER_LIBS_slow)
 TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(ABSTRACT_DIR)/pid_slice.lef
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SLICE_VIEWS)/pid_slice.lef
 TOP_TIMING_MODES := func bist shift
 TOP_SETUP_BOUND := -0.43
 
-place-top: abstract
-	$(MAKE) synth LEVEL=pid_top RTL_FILES="$(TOP_RTL_FILES)"
-	rm -rf $(TOP_ORFS) $(TOP_PLACE)
+# The platform names the SRAMs' empty cells; the slice is added while its GDS is still missing.
+TOP_GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*$(if $(SLICE_GDS_FILE),,|pid_slice)
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/pid_top/config.mk) \
+  WORK_HOME=$(TOP_ORFS) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) \
+  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SLICE_GDS=$(abspath $(SLICE_GDS_FILE)) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_OUT)/synth/pid_top.v) 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)' \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_PNR_RUN = $(PNR_TOOL) -no_init -threads $(TOP_THREADS) -exit
+
+# content hashes: each stage's stamp names the stage before it, so a change reruns what follows
+top_hash = $(shell (echo $(1) $(2); cat $(2)) | sha256sum | cut -c1-16)
+TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_top/config.mk \
+  $(wildcard constraints/pid_top/* flow/scripts/*) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE_GDS_FILE)
+TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
+TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/route_antennas.tcl flow/pid_top/fastroute.tcl
+TOP_STAGE_FILES_route :=
+TOP_STAGE_FILES_final :=
+TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_FILES_$(stage))),$(wildcard flow/pid_top/*))
+TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(TOP_PLACE_FILES))
+TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
+TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP),$(TOP_STAGE_FILES_grt))
+TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP))
+TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP))
+
+# The views are settled before the stamps are named, so each stage runs in a second make.
+place-top cts-top grt-top route-top final-top: abstract
+	$(MAKE) --no-print-directory top-stage TOP_STAGE=$(@:-top=)
+
+top-stage: $(TOP_$(shell echo $(TOP_STAGE) | tr a-z A-Z)_STAMP)
+
+# Write a stage's database as DEF and time it in every mode; arguments: stage, database, ORFS stage name.
+define top_stage_report
+	cp $(2) $(TOP_OUT)/$(1)/pid_top.odb
+	STAGE_ODB=$(2) STAGE_DEF=$(TOP_OUT)/$(1)/pid_top.def $(TOP_PNR_RUN) flow/scripts/write_stage_def.tcl > $(TOP_OUT)/$(1)/def.log
+	$(foreach corner,slow fast,for mode in $(TOP_TIMING_MODES); do \
+	  TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$(corner) TIMING_ODB=$(2) \
+	    TIMING_LIBS="$(TOP_CORNER_LIBS_$(corner))" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(TOP_PNR_RUN) flow/pid_top/timing.tcl > $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log 2>&1 || exit 1; \
+	  grep -hE "^(setup|hold) WNS|^tns" $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log; \
+	done;)
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_OUT)/$(1)/pid_top.def PICTURE_PNG=$(TOP_OUT)/$(1)/pid_top.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(TOP_OUT)/$(1)/picture.log 2>&1
+	echo "$(1): $$(( $$(date +%s) - $$(cat $(TOP_OUT)/$(1)/start) )) s" | tee $(TOP_OUT)/$(1)/runtime
+endef
+
+$(TOP_PLACE_STAMP):
+	$(MAKE) synth LEVEL=pid_top RTL_FILES="$(TOP_RTL_FILES)" THREADS=$(TOP_THREADS)
+	rm -rf $(TOP_ORFS) $(TOP_PLACE) $(TOP_OUT)/cts $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/final
 	mkdir -p $(TOP_RESULTS) $(TOP_PLACE)
 	cp $(TOP_OUT)/synth/pid_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/pid_top/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/pid_top/config.mk) \
-	  WORK_HOME=$(TOP_ORFS) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(PNR_TOOL) \
-	  SYNTH_NETLIST_FILES=$(abspath $(TOP_OUT)/synth/pid_top.v) \
-	  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	date +%s > $(TOP_PLACE)/start
+	$(TOP_FLOW) place > $(TOP_PLACE)/flow.log 2>&1 || { tail -40 $(TOP_PLACE)/flow.log; exit 1; }
 	for stage in 2_4_floorplan_pdn 3_5_place_dp; do \
 	  STAGE_ODB=$(TOP_RESULTS)/$$stage.odb STAGE_DEF=$(TOP_PLACE)/$$stage.def \
-	    $(PNR_RUN) flow/scripts/write_stage_def.tcl > $(TOP_PLACE)/$$stage.def.log || exit 1; \
+	    $(TOP_PNR_RUN) flow/scripts/write_stage_def.tcl > $(TOP_PLACE)/$$stage.def.log || exit 1; \
 	done
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_PLACE)/pid_top.odb
 	cp $(TOP_PLACE)/3_5_place_dp.def $(TOP_PLACE)/pid_top.def
@@ -244,19 +442,69 @@ place-top: abstract
 	  bound=$$([ $$mode = shift ] || echo $(TOP_SETUP_BOUND)); \
 	  TIMING_MODE=$$mode TIMING_ODB=$(TOP_PLACE)/pid_top.odb TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_BOUND=$$bound \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    $(PNR_RUN) flow/pid_top/timing.tcl > $(TOP_PLACE)/timing_$$mode.log 2>&1; status=$$?; \
+	    $(TOP_PNR_RUN) flow/pid_top/timing.tcl > $(TOP_PLACE)/timing_$$mode.log 2>&1; status=$$?; \
 	  grep -E "setup WNS|FAIL" $(TOP_PLACE)/timing_$$mode.log; [ $$status -eq 0 ] || exit 1; \
 	done
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PLACE)/pid_top.def PICTURE_PNG=$(TOP_PLACE)/pid_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(TOP_PLACE)/picture.log 2>&1
-	$(MAKE) check-floorplan-top
+	$(MAKE) check-floorplan-top SLICE_VIEWS=$(SLICE_VIEWS)
+	touch $@
+
+# clock trees, trunks and repair on the built tree
+$(TOP_CTS_STAMP): $(TOP_PLACE_STAMP)
+	rm -rf $(TOP_OUT)/cts $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -f $(TOP_RESULTS)/[456]_*
+	mkdir -p $(TOP_OUT)/cts
+	date +%s > $(TOP_OUT)/cts/start
+	$(TOP_FLOW) do-cts > $(TOP_OUT)/cts/flow.log 2>&1 || { tail -40 $(TOP_OUT)/cts/flow.log; exit 1; }
+	grep -hE "^clock tree:" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/4_1_cts.log
+	$(call top_stage_report,cts,$(TOP_RESULTS)/4_cts.odb)
+	touch $@
+
+# antenna diodes at the slices, global route and its repairs
+$(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
+	rm -rf $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	mkdir -p $(TOP_OUT)/grt
+	date +%s > $(TOP_OUT)/grt/start
+	$(TOP_FLOW) do-5_1_grt > $(TOP_OUT)/grt/flow.log 2>&1 || { tail -40 $(TOP_OUT)/grt/flow.log; exit 1; }
+	grep -hE "^slice antennas:|Total overflow|Overflow|GRT-0096" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/5_1_grt.log | tail -12
+	$(call top_stage_report,grt,$(TOP_RESULTS)/5_1_grt.odb)
+	touch $@
+
+# detailed route, antenna repair and fill cells
+$(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
+	rm -rf $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	mkdir -p $(TOP_OUT)/route
+	date +%s > $(TOP_OUT)/route/start
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_OUT)/route/flow.log 2>&1 || { tail -40 $(TOP_OUT)/route/flow.log; exit 1; }
+	grep -hE "violations|DRT-0199|antenna" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/5_2_route.log | tail -8
+	$(call top_stage_report,route,$(TOP_RESULTS)/5_route.odb)
+	touch $@
+
+# final report, final DEF and the GDS with the slice's merged
+$(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
+	rm -rf $(TOP_OUT)/final
+	rm -f $(TOP_RESULTS)/6_*
+	mkdir -p $(TOP_OUT)/final
+	date +%s > $(TOP_OUT)/final/start
+	$(TOP_FLOW) do-finish do-gds > $(TOP_OUT)/final/flow.log 2>&1 || { tail -40 $(TOP_OUT)/final/flow.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_OUT)/final/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final/pid_top.gds
+	cd $(TOP_OUT)/final && mv 6_final.odb pid_top.odb && mv 6_final.def pid_top.def && mv 6_final.v pid_top.v && mv 6_final.sdc pid_top.sdc
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_OUT)/final/pid_top.def PICTURE_PNG=$(TOP_OUT)/final/pid_top.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(TOP_OUT)/final/picture.log 2>&1
+	@if [ -n "$(SLICE_GDS_FILE)" ]; then echo "final: slice GDS $(SLICE_GDS_FILE) merged"; \
+	  else echo "final: slice GDS missing in $(FINAL_VIEWS_DIR), merge pending (pid_slice left empty)"; fi
+	touch $@
 
 # floorplan rules of the top on its placed DEF
 TOP_CHECK_DEF ?= $(TOP_PLACE)/pid_top.def
 
 check-floorplan-top:
 	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_TAPS=$(TOP_PLACE)/supply_taps.toml \
-	  CHECK_CONFIG=flow/pid_top/config.mk $(PNR_RUN) scripts/check_floorplan_top.tcl
+	  CHECK_CONFIG=flow/pid_top/config.mk $(TOP_PNR_RUN) scripts/check_floorplan_top.tcl
 
 # The same check on a copy of the placed top with u_slice2 turned MX must fail.
 check-floorplan-top-bad:
