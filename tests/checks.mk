@@ -63,3 +63,104 @@ scan-shift-bad:
 	fi
 	grep -E "ERROR chain" $(SCAN_SHIFT_BAD)/no_test_mode.log | head -4
 	@echo "scan-shift rejected a swapped chain order and a shift without test mode, as it must"
+
+# Supply current density, flat timing and netlist BIST
+
+.PHONY: current-density current-density-bad flat-timing flat-timing-bad netlist-bist netlist-bist-bad
+
+ORFS_IHP := /opt/orfs/flow/platforms/ihp-sg13g2
+CURRENT_DENSITY_RUN ?= build/signoff_slice_full
+CURRENT_DENSITY_OUT := $(CHECKS_OUT)/current_density
+CURRENT_DENSITY_BAD := $(CHECKS_OUT)/current_density_bad
+CURRENT_DENSITY_VIEWS = --def build/flow/pid_slice/final/pid_slice.def --tech-lef $(ORFS_IHP)/lef/sg13g2_tech.lef \
+  --lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# supply current density of the routed slice, from the drop analysis of its sign-off run
+current-density:
+	python3 scripts/check_current_density.py $(CURRENT_DENSITY_VIEWS) \
+	  --current VDD=$(CURRENT_DENSITY_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_RUN)/ir/VSS.current.csv \
+	  --report $(CURRENT_DENSITY_OUT)/pid_slice.txt
+
+# The check must fail on a limit of 10%, on currents six times as high (the worst piece is near 13%),
+# on a segment moved off every drawn shape and on a missing file.
+current-density-bad:
+	rm -rf $(CURRENT_DENSITY_BAD)
+	mkdir -p $(CURRENT_DENSITY_BAD)
+	awk -F, -v OFS=, 'NR > 1 { $$7 = sprintf("%.4e", $$7 * 6) } { print }' $(CURRENT_DENSITY_RUN)/ir/VDD.current.csv \
+	  > $(CURRENT_DENSITY_BAD)/VDD_scaled.csv
+	awk -F, -v OFS=, 'NR == 2 { $$3 += 1.5; $$6 += 1.5 } { print }' $(CURRENT_DENSITY_RUN)/ir/VDD.current.csv \
+	  > $(CURRENT_DENSITY_BAD)/VDD_moved.csv
+	test $$(diff $(CURRENT_DENSITY_RUN)/ir/VDD.current.csv $(CURRENT_DENSITY_BAD)/VDD_moved.csv | grep -c '^>') -eq 1
+	set -e; for case in limit scaled moved missing; do \
+	  case $$case in \
+	    limit) arguments="--current VDD=$(CURRENT_DENSITY_RUN)/ir/VDD.current.csv --limit-pct 10"; \
+	      expected="Metal1 at .* of the derated limit" ;; \
+	    scaled) arguments="--current VDD=$(CURRENT_DENSITY_BAD)/VDD_scaled.csv"; \
+	      expected="Metal1 at .* of the derated limit" ;; \
+	    moved) arguments="--current VDD=$(CURRENT_DENSITY_BAD)/VDD_moved.csv"; expected="no drawn shape under" ;; \
+	    missing) arguments="--current VSS=$(CURRENT_DENSITY_BAD)/VSS.current.csv"; expected="VSS.current.csv is missing" ;; \
+	  esac; \
+	  if python3 scripts/check_current_density.py $(CURRENT_DENSITY_VIEWS) $$arguments \
+	      --report $(CURRENT_DENSITY_BAD)/$$case.txt > $(CURRENT_DENSITY_BAD)/$$case.log 2>&1; then \
+	    cat $(CURRENT_DENSITY_BAD)/$$case.log; echo "current-density passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL: .*$$expected" $(CURRENT_DENSITY_BAD)/$$case.log; \
+	done
+	@echo "current-density rejected a 10% limit, six times the current, a moved segment and a missing file, as it must"
+
+# flat timing of the top with the four routed slices, every mode at the slow and fast corners
+flat-timing:
+	scripts/flat_timing.sh --out $(CHECKS_OUT)/flat_timing
+
+# The functional mode at a clock of 5 ns must fail on setup, and a missing sign-off run must fail.
+# FLAT_TIMING_INPUTS can name the inputs folder of an earlier run while a layout run rebuilds the top.
+FLAT_TIMING_BAD := $(CHECKS_OUT)/flat_timing_bad
+FLAT_TIMING_INPUTS ?=
+flat-timing-bad:
+	rm -rf $(FLAT_TIMING_BAD)
+	mkdir -p $(FLAT_TIMING_BAD)/sdc $(FLAT_TIMING_BAD)/empty_run
+	sed 's/^set clk_period 8.51$$/set clk_period 5.0/' constraints/pid_top/func.sdc > $(FLAT_TIMING_BAD)/sdc/func.sdc
+	test $$(diff constraints/pid_top/func.sdc $(FLAT_TIMING_BAD)/sdc/func.sdc | grep -c '^>') -eq 1
+	if scripts/flat_timing.sh --out $(FLAT_TIMING_BAD)/fast_clock --modes func --corners slow \
+	  --sdc-dir $(FLAT_TIMING_BAD)/sdc $(if $(FLAT_TIMING_INPUTS),--inputs $(FLAT_TIMING_INPUTS)) \
+	  > $(FLAT_TIMING_BAD)/fast_clock.log 2>&1; then \
+	  cat $(FLAT_TIMING_BAD)/fast_clock.log; echo "flat-timing passed a 5 ns clock"; exit 1; \
+	fi
+	grep -m1 "FAIL func slow: negative slack" $(FLAT_TIMING_BAD)/fast_clock.log
+	grep -m1 "^  FAIL func slow setup_wns -" $(FLAT_TIMING_BAD)/fast_clock.log
+	if scripts/flat_timing.sh --out $(FLAT_TIMING_BAD)/missing --modes func --corners slow \
+	  --top-run $(FLAT_TIMING_BAD)/empty_run > $(FLAT_TIMING_BAD)/missing.log 2>&1; then \
+	  cat $(FLAT_TIMING_BAD)/missing.log; echo "flat-timing passed without the top's parasitics"; exit 1; \
+	fi
+	grep -m1 "ERROR .*empty_run/layout/final.v is missing" $(FLAT_TIMING_BAD)/missing.log
+	@echo "flat-timing rejected a 5 ns clock and a missing sign-off run, as it must"
+
+# BIST and TAP runs of the top bench on the final netlists
+NETLIST_BIST_TOP ?= build/flow/pid_top/final/pid_top.v
+NETLIST_BIST_SLICE ?= build/flow/pid_slice/final/pid_slice.v
+NETLIST_BIST_BAD := $(CHECKS_OUT)/netlist_bist_bad
+netlist-bist:
+	tests/netlist_bist/run.sh --out $(CHECKS_OUT)/netlist_bist --top-netlist $(NETLIST_BIST_TOP) \
+	  --slice-netlist $(NETLIST_BIST_SLICE)
+
+# The TAP run must fail with a fault planted in a slice's coefficient memory, and with the fail flag of
+# the first reorder buffer's march tied high in a copy of the top netlist.
+netlist-bist-bad:
+	rm -rf $(NETLIST_BIST_BAD)
+	mkdir -p $(NETLIST_BIST_BAD)
+	if tests/netlist_bist/run.sh --out $(NETLIST_BIST_BAD)/fault --runs tap --top-netlist $(NETLIST_BIST_TOP) \
+	  --slice-netlist $(NETLIST_BIST_SLICE) --plusargs "+sram_fault=u_slice1.u_coef. +sram_fault_addr=5 +sram_fault_bit=3" \
+	  > $(NETLIST_BIST_BAD)/fault.log 2>&1; then \
+	  cat $(NETLIST_BIST_BAD)/fault.log; echo "netlist-bist passed a planted memory fault"; exit 1; \
+	fi
+	grep -m1 "ERROR: .*MBIST .*status" $(NETLIST_BIST_BAD)/fault.log
+	sed -e 's/\.Q(\\u_march_a\.fail_q )/.Q()/' \
+	  -e 's/^endmodule$$/ assign \\u_march_a.fail_q  = 1'"'"'b1;\nendmodule/' $(NETLIST_BIST_TOP) > $(NETLIST_BIST_BAD)/pid_top.v
+	test $$(diff $(NETLIST_BIST_TOP) $(NETLIST_BIST_BAD)/pid_top.v | grep -c '^>') -eq 2
+	if tests/netlist_bist/run.sh --out $(NETLIST_BIST_BAD)/tied --runs tap --top-netlist $(NETLIST_BIST_BAD)/pid_top.v \
+	  --slice-netlist $(NETLIST_BIST_SLICE) > $(NETLIST_BIST_BAD)/tied.log 2>&1; then \
+	  cat $(NETLIST_BIST_BAD)/tied.log; echo "netlist-bist passed a tied BIST fail flag"; exit 1; \
+	fi
+	grep -m1 "ERROR: .*MBIST .*status" $(NETLIST_BIST_BAD)/tied.log
+	@echo "netlist-bist rejected a planted memory fault and a tied fail flag, as it must"

@@ -1,0 +1,42 @@
+Mutants of the slice bench
+==========================
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic. The first draw on the slice caught 26 of 30 and 18 of 20,
+above both bars, and left six survivors. Each was worked through to the slice
+ports; where a port behaviour could show it, the bench got a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+   * - ``pid_march.sv:109``, background not cleared at start
+     - caught: a second BIST run now must repeat the first run's fail timing
+   * - ``pid_march.sv:126``, guard cycle skipped in ``u_march_coef``
+     - caught: every macro's fail bit must rise at the same operation
+   * - ``pid_slow_time_reader.sv:50``, ``slot_q`` never reset
+     - not visible at the ports: the counter reaches 0 within 31 cycles and
+       nothing is read until a bank is full, at least 1,024 samples after reset
+   * - ``pid_sram_512x64.sv:41``, ``write_high_q`` stuck at 1 at ``A_BM``
+     - not visible: the odd pulse always overwrites that half before the bank
+       is read
+   * - ``pid_sram_256x64.sv:32``, ``~test_mode`` in the macro clock gate
+     - not visible: the wrapper forces ``A_MEN`` and ``A_BIST_MEN`` low in test
+       mode, so a running macro clock does nothing; it costs only power
+   * - ``pid_lanes.sv:51``, ``active_q`` stuck at 1 for the lane counter
+     - not visible: the counter is cleared before every gate and idle sums are
+       never read
+
+Three more draws (``--seed 1``, ``2``, ``3``) caught 28, 30 and 27 of 30, all
+above the bars. Their survivors are of the same kinds (registers whose every
+input comes from reset logic, write-through reads that no output uses, clock
+enables that only save power), with one exception: ``pid_march.sv:74``
+(``write_now`` inverted) was hidden by the SRAM model, which applied a planted
+fault to write-through reads as well. The model now returns the written data on
+a write-through read, as the macro does.
+
+Coverage of the slice bench: 99.7% of lines (641 of 643) and 99.2% of
+branches (254 of 256). The two lines not reached cannot be: the march's
+``default`` state and the estimator's rotate register edge with neither of its
+enables, which only scan shift gives.
