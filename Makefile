@@ -194,8 +194,9 @@ views:
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  echo "views: pid_slice at the $$corner corner"; \
+	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typ) libs="$(VIEW_LIBS_typ)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/pid_slice/flow.sdc \
-	    VIEW_LIBS="$(VIEW_LIBS_$$corner)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    VIEW_LIBS="$$libs" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    $(PNR_RUN) flow/scripts/slice_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	grep -m1 SIZE $(VIEWS_DIR)/pid_slice.lef
@@ -316,9 +317,9 @@ ci: model
 
 TOP_THREADS := 5
 
-# slice views: the routed slice's once they are all written, else an abstract of the placed slice
-# Until the routed views exist, the abstract follows the slice's latest stage, so that the top's tree
-# sees the slice's own clock tree as soon as it is built.
+# slice views: the routed slice's once they are all written, else an abstract
+# The abstract follows the slice's latest database, so that the top's tree sees the slice's own tree
+# as soon as it is built, and falls back to the placed slice, which is all that CI builds.
 SLICE_STAGE ?= $(firstword $(foreach stage,final route grt cts place,$(if $(wildcard build/flow/pid_slice/$(stage)/pid_slice.odb),$(stage))) place)
 SLICE_ODB ?= build/flow/pid_slice/$(SLICE_STAGE)/pid_slice.odb
 ABSTRACT_DIR := build/flow/pid_slice/abstract
@@ -328,7 +329,7 @@ FINAL_VIEWS_DIR := build/flow/pid_slice/views
 SLICE_VIEW_FILES := pid_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),pid_slice_$(corner).lib)
 FINAL_VIEWS_MISSING := $(strip $(foreach file,$(SLICE_VIEW_FILES),$(if $(wildcard $(FINAL_VIEWS_DIR)/$(file)),,$(file))))
 SLICE_VIEWS := $(if $(FINAL_VIEWS_MISSING),$(ABSTRACT_DIR),$(FINAL_VIEWS_DIR))
-SLICE_GDS_FILE := $(wildcard $(FINAL_VIEWS_DIR)/pid_slice.gds)
+SLICE_GDS_FILE := $(firstword $(wildcard $(FINAL_VIEWS_DIR)/pid_slice.gds build/flow/pid_slice/final/pid_slice.gds))
 ABSTRACT_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ABSTRACT_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -377,6 +378,7 @@ TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SLICE_VIEWS)/pid_slice.lef
 TOP_TIMING_MODES := func bist shift
 TOP_SETUP_BOUND := -0.43
+TOP_HOLD_MARGIN := $(shell awk '$$2 == "HOLD_SLACK_MARGIN" { print $$4 }' flow/pid_top/config.mk)
 
 # The platform names the SRAMs' empty cells; the slice is added while its GDS is still missing.
 TOP_GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*$(if $(SLICE_GDS_FILE),,|pid_slice)
@@ -386,13 +388,15 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/pid_top
   SYNTH_NETLIST_FILES=$(abspath $(TOP_OUT)/synth/pid_top.v) 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_PNR_RUN = $(PNR_TOOL) -no_init -threads $(TOP_THREADS) -exit
+TOP_STA_RUN = openroad -no_init -threads $(TOP_THREADS) -exit
+TOP_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # content hashes: each stage's stamp names the stage before it, so a change reruns what follows
 top_hash = $(shell (echo $(1) $(2); cat $(2)) | sha256sum | cut -c1-16)
 TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_top/config.mk \
   $(wildcard constraints/pid_top/* flow/scripts/*) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE_GDS_FILE)
 TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
-TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/route_antennas.tcl flow/pid_top/fastroute.tcl
+TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/global_route_repair.tcl flow/pid_top/hold_repair.tcl
 TOP_STAGE_FILES_route :=
 TOP_STAGE_FILES_final :=
 TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_FILES_$(stage))),$(wildcard flow/pid_top/*))
@@ -408,14 +412,15 @@ place-top cts-top grt-top route-top final-top: abstract
 
 top-stage: $(TOP_$(shell echo $(TOP_STAGE) | tr a-z A-Z)_STAMP)
 
-# Write a stage's database as DEF and time it in every mode; arguments: stage, database, ORFS stage name.
+# Keep a stage's database and DEF, time it in every mode at both corners and draw it; arguments: stage, database.
 define top_stage_report
 	cp $(2) $(TOP_OUT)/$(1)/pid_top.odb
 	STAGE_ODB=$(2) STAGE_DEF=$(TOP_OUT)/$(1)/pid_top.def $(TOP_PNR_RUN) flow/scripts/write_stage_def.tcl > $(TOP_OUT)/$(1)/def.log
 	$(foreach corner,slow fast,for mode in $(TOP_TIMING_MODES); do \
 	  TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$(corner) TIMING_ODB=$(2) \
 	    TIMING_LIBS="$(TOP_CORNER_LIBS_$(corner))" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    $(TOP_PNR_RUN) flow/pid_top/timing.tcl > $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log 2>&1 || exit 1; \
+	    $(if $(filter route final,$(1)),TIMING_DEF=$(TOP_OUT)/$(1)/pid_top.def TIMING_LEFS="$(TOP_LEFS)" TIMING_RCX=$(TOP_RCX) $(TOP_STA_RUN),$(TOP_PNR_RUN)) \
+	    flow/pid_top/timing.tcl > $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log 2>&1 || exit 1; \
 	  grep -hE "^(setup|hold) WNS|^tns" $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log; \
 	done;)
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_OUT)/$(1)/pid_top.def PICTURE_PNG=$(TOP_OUT)/$(1)/pid_top.png \
@@ -447,7 +452,8 @@ $(TOP_PLACE_STAMP):
 	done
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PLACE)/pid_top.def PICTURE_PNG=$(TOP_PLACE)/pid_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(TOP_PLACE)/picture.log 2>&1
-	$(MAKE) check-floorplan-top SLICE_VIEWS=$(SLICE_VIEWS)
+	$(MAKE) check-floorplan-top
+	echo "place: $$(( $$(date +%s) - $$(cat $(TOP_PLACE)/start) )) s" | tee $(TOP_PLACE)/runtime
 	touch $@
 
 # clock trees, trunks and repair on the built tree
@@ -468,7 +474,11 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 	mkdir -p $(TOP_OUT)/grt
 	date +%s > $(TOP_OUT)/grt/start
 	$(TOP_FLOW) do-5_1_grt > $(TOP_OUT)/grt/flow.log 2>&1 || { tail -40 $(TOP_OUT)/grt/flow.log; exit 1; }
-	grep -hE "^slice antennas:|Total overflow|Overflow|GRT-0096" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/5_1_grt.log | tail -12
+	grep -hE "^slice antennas: [0-9]|GRT-9038|GRT-9011" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/5_1_grt.log | tail -3
+	HOLD_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_LIBS_slow="$(TOP_CORNER_LIBS_slow)" HOLD_LIBS_fast="$(TOP_CORNER_LIBS_fast)" \
+	  HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_SDC=constraints/pid_top/flow.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(TOP_PNR_RUN) flow/pid_top/hold_repair.tcl > $(TOP_OUT)/grt/hold_repair.log 2>&1 || { tail -20 $(TOP_OUT)/grt/hold_repair.log; exit 1; }
+	grep "^hold repair:" $(TOP_OUT)/grt/hold_repair.log
 	$(call top_stage_report,grt,$(TOP_RESULTS)/5_1_grt.odb)
 	touch $@
 
@@ -516,3 +526,21 @@ check-floorplan-top-bad:
 	fi
 	grep "FAIL: u_slice2 is MX, expected R0" $(TOP_OUT)/bad/check.log
 	@echo "check-floorplan-top rejected a slice turned MX, as it must"
+
+# trunk width and spacing of the top's clocks on the routed DEF
+TOP_TRUNK_DEF ?= $(TOP_OUT)/final/pid_top.def
+
+check-clock-trunks-top:
+	CHECK_DEF=$(TOP_TRUNK_DEF) CHECK_LEFS="$(TOP_LEFS)" TRUNK_CLOCKS="$(CLOCKS_pid_top)" \
+	  $(TOP_PNR_RUN) scripts/check_clock_trunks_top.tcl
+
+# The same check on a copy of the routed top whose clk port net has lost its trunk rule must fail.
+check-clock-trunks-top-bad:
+	mkdir -p $(TOP_OUT)/bad
+	awk '/^NETS/ { nets = 1 } nets && /^ *- clk / { net = 1 } net && /NONDEFAULTRULE trunk/ { sub(/ \+ NONDEFAULTRULE trunk/, ""); net = 0; dropped = 1 } \
+	  net && /;$$/ { net = 0 } { print } END { exit !dropped }' $(TOP_TRUNK_DEF) > $(TOP_OUT)/bad/pid_top_trunk.def
+	if $(MAKE) check-clock-trunks-top TOP_TRUNK_DEF=$(TOP_OUT)/bad/pid_top_trunk.def > $(TOP_OUT)/bad/trunk.log 2>&1; then \
+	  echo "check-clock-trunks-top passed a clk trunk without its rule"; exit 1; \
+	fi
+	grep "FAIL: clk has no non-default rule" $(TOP_OUT)/bad/trunk.log
+	@echo "check-clock-trunks-top rejected a clk trunk without its rule, as it must"

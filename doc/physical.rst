@@ -45,16 +45,32 @@ the east edge at mid-height, and configuration, test, clock and reset pins sit
 on the north edge east of ``u_bank_b``, nearest the top's logic. No signal has
 to cross a macro.
 
-Utilization counts cells and macros over the core, on the placed design after
-scan. The outline is sized from the scan-inserted cell area plus 18% for the
-clock tree and timing repair:
+Utilization counts cells and macros over the core, on the final placed
+design. The south edge holds ``u_bank_a`` and ``u_coef`` side by side (1,569 um
+plus a halo between them), which fixes the die width at 1,640 um (core
+1,630.08 um); the height follows from the area.
+
+The first outline was sized from the scan-inserted cell area plus 18% for the
+clock tree and timing repair, as the plan estimated:
 
 .. code-block:: text
 
-   core area = (393,385 um2 + 1.18 * scan-inserted cell area) / 0.56
+   core area = (393,385 + 1.18 * 336,002) / 0.56 = 1,410,477 um2
+   die       = 1,640 x 880.74 um
 
-The south edge holds ``u_bank_a`` and ``u_coef`` side by side (1,569 um plus a
-halo between them), which fixes the width; the height follows from the area.
+The routed slice on that outline (run ``r06``) grew by only 4.0% after
+placement, to 349,591 um2 of cells, and reached 52.7%. The outline was then
+sized from the routed figures:
+
+.. code-block:: text
+
+   core area   = (393,385 + 349,591) / 0.56 = 1,326,743 um2
+   core height = 1,326,743 / 1,630.08 = 813.9 um -> 215 rows of 3.78 um = 812.70 um
+   die         = 1,640 x (7.56 + 812.70 + 7.56) = 1,640 x 827.82 um
+
+The floorplan check projects the placed cell area with the measured 4% growth
+and holds it to 56% within 2 points; on the routed design it compares the area
+as it is.
 
 Memory timing budget
 --------------------

@@ -97,6 +97,7 @@ proc gap {a b} {
 set bucket [expr {int(20 * $dbu)}]
 set trunk_segments {}
 set lower_length 0.0
+set patch_count 0
 foreach net $trunk_nets {
   set boxes [wire_boxes $net]
   if {![llength $boxes]} { fail "trunk net [$net getName] has no wire" }
@@ -112,6 +113,15 @@ foreach net $trunk_nets {
       set lower_length [expr {$lower_length + $length / $dbu}]
       continue
     }
+    # The router tapers the rule where the trunk drops to a pin and adds a landing patch of default
+    # width beside the via stack. A patch under 1 um carries the current down the via, not along
+    # itself, so it is listed as pin access; anything longer at a narrow width is a fault.
+    if {$width < $width_factor * $default_width && $length <= $dbu && $width >= $default_width} {
+      incr patch_count
+      puts [format "pin access: [$net getName]: %.3f x %.3f um landing patch on %s at (%.2f %.2f)" \
+        [expr {$width / $dbu}] [expr {$length / $dbu}] $layer [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]]
+      continue
+    }
     if {$width < $width_factor * $default_width} {
       fail [format "[$net getName]: %.3f um wide on %s at (%.2f %.2f), asked %.3f um" [expr {$width / $dbu}] $layer \
         [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$width_factor * $default_width / $dbu}]]
@@ -119,8 +129,8 @@ foreach net $trunk_nets {
     lappend trunk_segments [list $net $layer $x0 $y0 $x1 $y1]
   }
 }
-puts [format "trunk: %d segments on %s, %.1f um of wire on lower layers for pin access" [llength $trunk_segments] \
-  [join $trunk_layers " and "] $lower_length]
+puts [format "trunk: %d segments on %s, %d landing patches and %.1f um of wire on lower layers for pin access" \
+  [llength $trunk_segments] [join $trunk_layers " and "] $patch_count $lower_length]
 if {![llength $trunk_segments]} { fail "the trunk has no wire on [join $trunk_layers { or }]" }
 
 # index the trunk segments

@@ -37,10 +37,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # utilization
-# The target counts the final placed design. Placement lacks the clock tree and repair, which
-# add 15 to 20% to the cell area, so the placed cell area is grown by 18% before it is compared.
-# The band of 2 points covers that range and the snapping of the outline to rows and sites.
+# The target counts the final placed design. Placement lacks the clock tree and repair, so the
+# placed cell area is grown by the growth that the routed slice showed (TREE_REPAIR_GROWTH) before
+# it is compared; on a routed design CHECK_GROWTH=1 compares it as it is. The band of 2 points
+# covers the spread of that growth and the snapping of the outline to rows.
 set target [dict get $settings TARGET_UTILIZATION]
+if {[info exists ::env(CHECK_GROWTH)]} {
+  set growth $::env(CHECK_GROWTH)
+} else {
+  set growth [dict get $settings TREE_REPAIR_GROWTH]
+}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -56,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set placed [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set projected [expr {100 * (1.18 * $cell_area + $macro_area) / $core_area}]
+set projected [expr {100 * ($growth * $cell_area + $macro_area) / $core_area}]
 puts [format "utilization: placed %.1f%%, projected final %.1f%%, target %s%%" $placed $projected $target]
 if {abs($projected - $target) > 2.0} { fail [format "projected utilization %.1f%% is outside %s +/- 2%%" $projected $target] }
 
