@@ -294,7 +294,7 @@ model:
 # continuous integration: model, benches and mutants, placement, equivalence, early sign-off, own checks
 ci: model
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/ci/$$level -j $(THREADS) || exit 1; \
 	done
 	$(MAKE) place LEVEL=pid_slice
 	$(MAKE) check-floorplan LEVEL=pid_slice

@@ -40,3 +40,34 @@ Coverage of the slice bench: 99.7% of lines (641 of 643) and 99.2% of
 branches (254 of 256). The two lines not reached cannot be: the march's
 ``default`` state and the estimator's rotate register edge with neither of its
 enables, which only scan shift gives.
+
+Mutants of the top bench
+========================
+
+The first draw on the top caught 23 of 30 (bar 26) and passed the control
+draw. The top bench then got a tiny-signal ensemble at the CORDIC's zero rule,
+a test-mode check of the reset bypass, an earliest time for MBIST done, fail
+bits cleared by a core reset, and a bridging fault between neighbouring bits
+of ``u_slice3.u_bank_a``. Only the checkerboard background can find a bridge,
+so a march that ends after the solid background misses it: this caught the
+survivor in ``pid_march.sv:79`` that the stuck-at plants could not. The same
+draw then caught 26 of 30 and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no top output shows it
+   * - ``pid_clock_gate.sv:10``, clock inverted at a threshold register's gate
+     - the register loads the same registered data half a cycle earlier, and
+       threshold writes happen only while the block is idle
+   * - ``pid_ensemble_control.sv:42``, ``armed_q[1]`` stuck at 1
+     - slice 1 lowers its wait in the same cycle as the others after every
+       start, so the barrier behaves the same
+   * - ``pid_reorder.sv:166``, buffer 1 claimed before its start
+     - the number it is given is always the next odd ensemble, so neither the
+       order nor ENSEMBLE_ERROR can change
+   * - ``pid_apb_registers.sv:127``, a state bit inverted while the core is in
+       reset
+     - the affected flag only gates CTRL and STATUS writes, and in that state
+       the address is a core address
