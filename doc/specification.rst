@@ -385,8 +385,10 @@ holds test mode itself.
 Test
 ----
 
-Every flip-flop but the TAP's is a mux-D scan flop, swapped after the
-floorplan and stitched by placement after global placement. Each slice has two
+Every flip-flop outside the ``tck`` domain is a mux-D scan flop, swapped after
+the floorplan and stitched by placement after global placement. The TAP, its
+reset synchronizer and the MBIST done synchronizer into ``tck`` stay out of the
+chains, because they hold test mode during shift. Each slice has two
 chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has one ``clk`` chain
 (``scan_in[8]``) and one ``pclk`` chain (``scan_in[9]``), and passes
 ``scan_in[2s+1:2s]`` and ``scan_out[2s+1:2s]`` to slice ``s``. A chain holds
