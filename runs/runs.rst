@@ -70,3 +70,33 @@ runs that decided something are linked from the last column.
      - -
      - -
      - :doc:`placement`
+   * - r06
+     - ``pid_slice``
+     - routed, GDS, quick sign-off (1,640 x 880.74 um)
+     - +1.301
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 349,591
+     - :doc:`slice_signoff`
+   * - r07
+     - ``pid_slice``
+     - whole sign-off of r06
+     - +1.301
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 349,591
+     - :doc:`slice_signoff`
+   * - r08
+     - ``pid_slice``
+     - routed on the 1,640 x 827.82 um outline, whole sign-off: SIGNOFF PASS
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 349,827
+     - :doc:`slice_signoff`

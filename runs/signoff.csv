@@ -1,0 +1,17 @@
+name,figure,value
+pid_slice,bench_cycles_per_gate,32
+pid_slice,bench_lanes,2
+pid_slice,cell_area_um2,349827
+pid_slice,core_area_um2,1.32477e+06
+pid_slice,die_area_um2,1.35762e+06
+pid_slice,excepted_endpoints,1312
+pid_slice,exceptions,6
+pid_slice,gate_interval_lanes,64
+pid_slice,hold_slack_ns,0.01887
+pid_slice,max_delays_ns,48.51
+pid_slice,period_ns,8.51
+pid_slice,power_mw,20.8646
+pid_slice,setup_slack_ns,0.974418
+pid_slice,synth_cells,18286
+pid_slice,timed_endpoints,19565
+pid_slice,wire_length_um,1.03344e+06
