@@ -253,7 +253,11 @@ early:
 	    $(MAKE) synth LEVEL=$$level || exit 1; \
 	    layout=build/flow/$$level/synth/$$level.v; \
 	  fi; \
-	  signoff run signoff/$$level.toml --early $$layout || exit 1; \
+	  views=""; \
+	  if [ $$level = pid_top ] && [ ! -f build/flow/pid_slice/views/pid_slice.lef ]; then \
+	    views="-D slice_views=build/flow/pid_slice/abstract"; \
+	  fi; \
+	  signoff run signoff/$$level.toml --early $$layout $$views || exit 1; \
 	done
 
 # floorplan and scan targets on the placed design
@@ -513,7 +517,7 @@ $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
 TOP_CHECK_DEF ?= $(TOP_PLACE)/pid_top.def
 
 check-floorplan-top:
-	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_TAPS=$(TOP_PLACE)/supply_taps.toml \
+	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_TAPS=signoff/pid_top.taps.toml \
 	  CHECK_CONFIG=flow/pid_top/config.mk $(TOP_PNR_RUN) scripts/check_floorplan_top.tcl
 
 # The same check on a copy of the placed top with u_slice2 turned MX must fail.

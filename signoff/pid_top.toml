@@ -1,14 +1,20 @@
-include = "signoff/pid_top.limits.toml"
+include = ["signoff/pid_top.limits.toml", "signoff/pid_top.taps.toml"]
 design = "designs/pid_top.json"
 
-# Views of the hardened slice, as the abstract target writes them from the slice's latest database.
+# Views of the routed slice. Before they exist, the layout runs on an abstract of the slice's latest
+# database in build/flow/pid_slice/abstract, and this path is pointed there to judge it.
 [vars]
-slice_views = "build/flow/pid_slice/abstract"
+slice_views = "build/flow/pid_slice/views"
 
 [files]
 synth = "build/flow/pid_top/synth/pid_top.v"
 def = "build/flow/pid_top/final/pid_top.def"
 gds = "build/flow/pid_top/final/pid_top.gds"
+
+# The supply taps, written with the floorplan into the included file, are the power sources. The
+# top bench's workload run gives the activity.
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -90,6 +96,11 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "trst_n"
 driver = "sg13g2_buf_4"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_paddr[0]", "s_apb_paddr[1]"]
+reason = "the APB address is a byte address of 32-bit registers, so its two low bits select nothing"
 
 [[inserted]]
 hold = { scan_en = 0 }
