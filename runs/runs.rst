@@ -100,3 +100,23 @@ runs that decided something are linked from the last column.
      - 0
      - 349,827
      - :doc:`slice_signoff`
+   * - t09
+     - ``pid_top``
+     - routed on the first slice views, whole sign-off stopped before DRC
+     - +1.268
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - -
+     - failed gatesim and ir (VDD 1.034%)
+   * - t10
+     - ``pid_top``
+     - routed on the 827.82 um slice views, quick sign-off
+     - +0.514
+     - 0
+     - +0.055
+     - 1,085 over reserve at global route
+     - 0
+     - 197,350
+     - slack, electrical, clocks pass

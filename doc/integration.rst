@@ -1,0 +1,70 @@
+Integration notes
+=================
+
+``pid_top`` is a hard macro for the receive chip. It takes the four lines of
+the beamformer on its west edge, sends results from its east edge, and has its
+APB3 port, test access port, scan ports, clocks and resets on its north edge.
+Supply enters on TopMetal2 at five taps a rail, three on the north edge and two
+on the south.
+
+Clocks and resets
+-----------------
+
+Drive ``clk`` at 117.5 MHz, ``pclk`` at up to 50 MHz and ``tck`` at up to
+20 MHz; the three are asynchronous to each other and need no phase relation.
+Each reset may be asserted at any time without a clock; each is released
+inside the block through a two-flop synchronizer in its own domain, so allow
+two edges of the domain's clock after release before the first access.
+
+Keep ``rst_n`` low until the beamformer's streams are quiet or valid: the
+slices drop every sample before the first ``iqN_first`` after a reset, and the
+start barrier aligns the four lines from there.
+
+Bring-up sequence
+-----------------
+
+1. Release ``trst_n`` (or give five ``tck`` cycles with ``tms`` high), then
+   ``presetn`` and ``rst_n``.
+2. Optionally run memory BIST through the TAP (MBIST instruction, Update-DR
+   with bit 0 set; poll until bit 0 of the captured value is 1; bits 14:1 are
+   the fail bits of the 14 macros, bit 15 a refusal).
+3. Load the 16 filters into every slice with broadcast writes to
+   0x8000 + 4 * a (:doc:`interface`, Slice configuration space), then SMOOTH
+   and the 15 thresholds.
+4. Set ``CTRL.ENABLE``.
+
+Coefficients must be loaded again after every core reset and every MBIST run,
+because neither keeps memory contents.
+
+Changing configuration
+----------------------
+
+Clear ``CTRL.ENABLE``, wait until ``CORE_STATUS.IDLE`` reads 1 (every started
+ensemble has left on the result stream, so ``m_axis_tready`` must let it
+drain), write the new values, and set ``CTRL.ENABLE`` again. Coefficient
+accesses and threshold or smoothing writes made while the block is not idle end
+with ``pslverr`` and change nothing.
+
+Test
+----
+
+Scan: select SCAN_SETUP through the TAP and update it with 1 while ``clk`` and
+``pclk`` are stopped; test mode then bypasses the core and APB reset
+synchronizers and stops the macro clocks. Hold ``scan_en`` high to shift at
+25 MHz on ``clk`` and ``pclk`` (chains 0 to 7 run through the slices, 8 is the
+top's ``clk`` chain, 9 its ``pclk`` chain). Leave test mode with ``trst_n`` or
+Test-Logic-Reset, again with the clocks stopped.
+
+The TAP's own registers are not in any chain. No boundary-scan register is
+built: the chip's pad ring provides it.
+
+Hand-off views
+--------------
+
+``make views LEVEL=pid_slice`` and ``make final-top`` build the GDS, LEF
+abstract, one Liberty view a corner, the final netlist and the SDC of each
+level; the sign-off run writes the SPEF of each corner. The pin order of the
+slice is the one its pin script writes from the placement. The supply tap
+coordinates are in ``signoff/pid_top.taps.toml``, which the sign-off
+configuration uses as its power sources. A single target that rebuilds both
+levels from a clean checkout and runs every check is not written yet.
