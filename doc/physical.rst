@@ -139,6 +139,35 @@ straps across the die, joined to the slices' TopMetal1, and takes its supply
 from five taps a rail on TopMetal2: three on the north edge and two on the
 south.
 
+The vertical feed at the top runs in top-owned TopMetal1 straps, 10 um wide:
+one pair along the west edge, eight pairs in the east column, and eight over the
+slices. A slice has nothing on TopMetal1 but its own supply pins, 4 um wide
+at a pitch of 50.4 um, so the straps over the slices are placed in the gaps
+between those pins and run the full height of the die. They are also the
+supply of the rows in the channels between the slices. Without them the
+Metal1 rails of a channel are fed only from its ends, and a cell 700 um from
+the east column saw a drop of about 11% in a drop analysis of the placed top.
+Widening the east column's straps to 20 um instead was tried and overflowed
+global routing, because their via stacks down to Metal1 block the routing
+layers under them.
+
+The TopMetal2 straps come in pairs of 10 um with 3 um between them, at a pitch
+that puts the outer pairs at the north and south edges of the core. The taps
+sit on those outer pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - North edge (x, y in um)
+     - South edge (x, y in um)
+   * - VDD
+     - (440, 3477.74), (1100, 3477.74), (1760, 3477.74)
+     - (660, 25.34), (1540, 25.34)
+   * - VSS
+     - (440, 3464.74), (1100, 3464.74), (1760, 3464.74)
+     - (660, 12.34), (1540, 12.34)
+
 The static drop limit is 2% at 1.25 times the peak workload's power. Drop
 scales with current, so at the workload's own power the total is 1.6%, shared
 as 0.6% in the slice and 1.0% at the top. The top's share is the larger

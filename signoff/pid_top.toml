@@ -11,6 +11,11 @@ synth = "build/flow/pid_top/synth/pid_top.v"
 def = "build/flow/pid_top/final/pid_top.def"
 gds = "build/flow/pid_top/final/pid_top.gds"
 
+# The kit's extra rules take over an hour on the top's 7.7 mm2, and a release of this size leaves them
+# out; the slice's own runs keep them.
+[decks]
+extra_rules = false
+
 # The supply taps, written with the floorplan into the included file, are the power sources. The
 # top bench's workload run gives the activity.
 [power]
