@@ -22,7 +22,7 @@ OUT := build/flow/$(LEVEL)
 DESIGN_JSON := designs/$(LEVEL).json
 
 # content hash of files and names, so that a stage reruns when its inputs change
-hash_of = $(shell (echo $(1); cat $(1)) | sha256sum | cut -c1-16)
+hash_of = $(shell (echo $(1); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
 
 # RTL of the level
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -37,7 +37,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth place place-stages cts grt route final layout layout-stages views check-clock-trunks \
+.PHONY: synth place place-stages cts grt route final layout layout-stages views signoff check-clock-trunks \
   check-clock-trunks-bad signoff-quick signoff-full equivalence equivalence-inputs early check-floorplan check-floorplan-bad bench model ci clean
 
 # synthesis
@@ -221,7 +221,17 @@ signoff-quick:
 	signoff run signoff/pid_slice.toml --only slack,electrical,clocks --out build/signoff_slice_quick -j $(THREADS)
 
 signoff-full:
-	signoff run signoff/pid_slice.toml --out build/signoff_slice_full -j $(THREADS)
+	signoff run signoff/pid_slice.toml -j $(THREADS)
+
+# whole sign-off of both levels from the committed files, then the project's own checks on the layouts
+# Each level's run writes to build/signoff/LEVEL, where the top's run finds the slice's.
+signoff:
+	$(MAKE) views
+	$(MAKE) final-top
+	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
+	  scan-shift-final reset-x
 
 # equivalence of the placed slice with its RTL
 EQUIV_DIR := build/flow/pid_slice/equivalence
@@ -396,7 +406,7 @@ TOP_STA_RUN = openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # content hashes: each stage's stamp names the stage before it, so a change reruns what follows
-top_hash = $(shell (echo $(1) $(2); cat $(2)) | sha256sum | cut -c1-16)
+top_hash = $(shell (echo $(1) $(2); cat $(2) 2>/dev/null) | sha256sum | cut -c1-16)
 TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_top/config.mk \
   $(wildcard constraints/pid_top/* flow/scripts/*) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE_GDS_FILE)
 TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl

@@ -1,6 +1,6 @@
 # Reset and scan checks
 
-.PHONY: reset-x reset-x-bad scan-shift scan-shift-bad
+.PHONY: reset-x reset-x-bad scan-shift scan-shift-final scan-shift-bad
 
 CHECKS_OUT := build/checks
 RESET_X_BAD := $(CHECKS_OUT)/reset_x_bad
@@ -40,6 +40,10 @@ scan-shift:
 	$(MAKE) place-top
 	tests/scan_shift/run.sh --out $(CHECKS_OUT)/scan_shift
 
+# scan shift through every chain of the routed slice and top
+scan-shift-final:
+	tests/scan_shift/run.sh --stage final --out $(CHECKS_OUT)/scan_shift_final
+
 # The slice run must fail with two flops of chain 0 swapped in its order file, and with test mode left
 # off, where the reset synchronizers clear the chains.
 scan-shift-bad:
@@ -66,10 +70,11 @@ scan-shift-bad:
 
 # Supply current density, flat timing and netlist BIST
 
-.PHONY: current-density current-density-bad flat-timing flat-timing-bad netlist-bist netlist-bist-bad
+.PHONY: current-density current-density-top current-density-bad flat-timing flat-timing-bad netlist-bist netlist-bist-bad
 
 ORFS_IHP := /opt/orfs/flow/platforms/ihp-sg13g2
-CURRENT_DENSITY_RUN ?= build/signoff_slice_full
+CURRENT_DENSITY_RUN ?= build/signoff/pid_slice
+CURRENT_DENSITY_TOP_RUN ?= build/signoff/pid_top
 CURRENT_DENSITY_OUT := $(CHECKS_OUT)/current_density
 CURRENT_DENSITY_BAD := $(CHECKS_OUT)/current_density_bad
 CURRENT_DENSITY_VIEWS = --def build/flow/pid_slice/final/pid_slice.def --tech-lef $(ORFS_IHP)/lef/sg13g2_tech.lef \
@@ -81,6 +86,16 @@ current-density:
 	python3 scripts/check_current_density.py $(CURRENT_DENSITY_VIEWS) \
 	  --current VDD=$(CURRENT_DENSITY_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_RUN)/ir/VSS.current.csv \
 	  --report $(CURRENT_DENSITY_OUT)/pid_slice.txt
+
+# supply current density of the routed top, with the slices as their abstracts
+CURRENT_DENSITY_TOP_VIEWS = --def build/flow/pid_top/final/pid_top.def --tech-lef $(ORFS_IHP)/lef/sg13g2_tech.lef \
+  --lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  --lef build/flow/pid_slice/views/pid_slice.lef
+
+current-density-top:
+	python3 scripts/check_current_density.py $(CURRENT_DENSITY_TOP_VIEWS) \
+	  --current VDD=$(CURRENT_DENSITY_TOP_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_TOP_RUN)/ir/VSS.current.csv \
+	  --report $(CURRENT_DENSITY_OUT)/pid_top.txt
 
 # The check must fail on a limit of 10%, on currents six times as high (the worst piece is near 13%),
 # on a segment moved off every drawn shape and on a missing file.

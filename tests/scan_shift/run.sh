@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Scan shift check of the placed levels
+# Scan shift check of the placed or routed levels
 
 set -uo pipefail
 
 levels="pid_slice pid_top"
 out=build/checks/scan_shift
 plusargs=""
+stage=place
 declare -A order_override=()
 time_limit=${SCAN_SHIFT_TIMEOUT:-1800}
 
@@ -15,8 +16,9 @@ while [ $# -gt 0 ]; do
     --order) order_override[${2%%=*}]=${2#*=}; shift 2 ;;
     --plusargs) plusargs=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --stage) stage=$2; shift 2 ;;
     *)
-      echo "usage: $0 [--levels LEVELS] [--order LEVEL=FILE] [--plusargs \"+WORD ...\"] [--out DIR]" >&2
+      echo "usage: $0 [--levels LEVELS] [--order LEVEL=FILE] [--plusargs \"+WORD ...\"] [--stage place|final] [--out DIR]" >&2
       exit 2 ;;
   esac
 done
@@ -68,23 +70,24 @@ for level in $levels; do
   mkdir -p $folder/inputs
   for source in $sources; do
     place=build/flow/$source/place
-    stamp=$(ls -d $place/.stamp-* 2>/dev/null | head -1)
-    for file in $place/$source.odb $place/scan_chains.txt; do
+    layout=build/flow/$source/$stage
+    stamp=$(ls -d $layout/.stamp-* 2>/dev/null | head -1)
+    for file in $layout/$source.odb $place/scan_chains.txt; do
       [ -f $file ] || { echo "scan_shift: ERROR $file is missing"; inputs_ok=0; }
     done
     if [ -z "$stamp" ]; then
-      echo "scan_shift: ERROR $place has no stamp, so its placement is missing or unfinished"
+      echo "scan_shift: ERROR $layout has no stamp, so its $stage stage is missing or unfinished"
       inputs_ok=0
     fi
     [ $inputs_ok -eq 1 ] || continue
-    before=$(stat -c %Y $place/$source.odb)
-    cp -p $place/$source.odb $folder/inputs/$source.odb
+    before=$(stat -c %Y $layout/$source.odb)
+    cp -p $layout/$source.odb $folder/inputs/$source.odb
     cp -p $place/scan_chains.txt $folder/inputs/${source}_scan_chains.txt
-    if [ ! -e $stamp ] || [ "$(stat -c %Y $place/$source.odb)" != "$before" ]; then
-      echo "scan_shift: ERROR $place changed while it was copied"
+    if [ ! -e $stamp ] || [ "$(stat -c %Y $layout/$source.odb)" != "$before" ]; then
+      echo "scan_shift: ERROR $layout changed while it was copied"
       inputs_ok=0
     fi
-    echo "scan_shift: $level: $source placement of $(date -r $folder/inputs/$source.odb '+%F %T')"
+    echo "scan_shift: $level: $source at the $stage stage, $(date -r $folder/inputs/$source.odb '+%F %T')"
   done
   [ -f tests/scan_shift/${level}_scan_shift.sv ] || { echo "scan_shift: ERROR bench missing"; inputs_ok=0; }
   if [ $inputs_ok -eq 0 ]; then
