@@ -227,7 +227,7 @@ signoff-full:
 # Each level's run writes to build/signoff/LEVEL, where the top's run finds the slice's.
 signoff:
 	$(MAKE) views
-	$(MAKE) final-top
+	$(MAKE) views-top
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
@@ -326,7 +326,7 @@ ci: model
 # top level: pid_top with the four slices as hardened blocks
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract place-top cts-top grt-top route-top final-top top-stage check-floorplan-top \
+.PHONY: abstract place-top cts-top grt-top route-top final-top views-top top-stage check-floorplan-top \
   check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
 
 TOP_THREADS := 5
@@ -413,7 +413,8 @@ TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
 TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/global_route_repair.tcl flow/pid_top/hold_repair.tcl
 TOP_STAGE_FILES_route :=
 TOP_STAGE_FILES_final :=
-TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_FILES_$(stage))),$(wildcard flow/pid_top/*))
+TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_FILES_$(stage))) flow/pid_top/views.tcl,\
+  $(wildcard flow/pid_top/*))
 TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(TOP_PLACE_FILES))
 TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
 TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP),$(TOP_STAGE_FILES_grt))
@@ -522,6 +523,28 @@ $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
 	@if [ -n "$(SLICE_GDS_FILE)" ]; then echo "final: slice GDS $(SLICE_GDS_FILE) merged"; \
 	  else echo "final: slice GDS missing in $(FINAL_VIEWS_DIR), merge pending (pid_slice left empty)"; fi
 	touch $@
+
+# hand-off views of the routed top: LEF, a Liberty view and a SPEF a corner, netlist and SDC
+# Each corner's view is written in a session of its own, so that no view takes another corner's delays.
+TOP_VIEWS_DIR := $(TOP_OUT)/views
+TOP_VIEW_LIBS_slow := $(TOP_CORNER_LIBS_slow)
+TOP_VIEW_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(SLICE_VIEWS)/pid_slice_typ.lib
+TOP_VIEW_LIBS_fast := $(TOP_CORNER_LIBS_fast)
+
+views-top: final-top
+	rm -rf $(TOP_VIEWS_DIR)
+	mkdir -p $(TOP_VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  echo "views: pid_top at the $$corner corner"; \
+	  case $$corner in slow) libs="$(TOP_VIEW_LIBS_slow)";; typ) libs="$(TOP_VIEW_LIBS_typ)";; fast) libs="$(TOP_VIEW_LIBS_fast)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_ODB=$(TOP_OUT)/final/pid_top.odb VIEW_LIBS="$$libs" \
+	    VIEW_RCX=$(TOP_RCX) $(TOP_PNR_RUN) flow/pid_top/views.tcl > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_OUT)/final/pid_top.gds $(TOP_OUT)/final/pid_top.v $(TOP_VIEWS_DIR)/
+	cp constraints/pid_top/common.sdc constraints/pid_top/func.sdc $(TOP_VIEWS_DIR)/
+	grep -m1 SIZE $(TOP_VIEWS_DIR)/pid_top.lef
 
 # floorplan rules of the top on its placed DEF
 TOP_CHECK_DEF ?= $(TOP_PLACE)/pid_top.def

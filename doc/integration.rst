@@ -61,10 +61,18 @@ built: the chip's pad ring provides it.
 Hand-off views
 --------------
 
-``make views LEVEL=pid_slice`` and ``make final-top`` build the GDS, LEF
-abstract, one Liberty view a corner, the final netlist and the SDC of each
-level; the sign-off run writes the SPEF of each corner. The pin order of the
-slice is the one its pin script writes from the placement. The supply tap
-coordinates are in ``signoff/pid_top.taps.toml``, which the sign-off
-configuration uses as its power sources. A single target that rebuilds both
-levels from a clean checkout and runs every check is not written yet.
+``make views-top`` builds the views of ``pid_top`` in
+``build/flow/pid_top/views``: the GDS with the slices merged, a LEF abstract,
+one Liberty view and one SPEF for each of the slow, typical and fast corners,
+the final netlist, and the functional SDC. Each Liberty view is written in a
+session that has only its own corner loaded, from the functional constraints
+without the driving cells. ``make views`` builds the same for ``pid_slice`` in
+``build/flow/pid_slice/views``, which the top's layout uses.
+
+The supply tap coordinates are in ``signoff/pid_top.taps.toml`` and in
+:doc:`physical`, Power grid. ``make signoff`` rebuilds both levels from a clean
+checkout, runs the sign-off command on the slice and then on the top, and runs
+the project's own checks on the routed layouts.
+
+No metal or active fill is drawn at either level, and the kit's density rules
+are not run, so fill and the density check are left to the chip's assembly.
