@@ -186,9 +186,13 @@ def def_via(words, layers, scale):
         cut_x, cut_y = [float(value) / scale for value in fields["CUTSIZE"]]
         space_x, space_y = [float(value) / scale for value in fields["CUTSPACING"]]
         enclosure = [float(value) / scale for value in fields["ENCLOSURE"]]
-        half_x = (columns * cut_x + (columns - 1) * space_x) / 2 + max(enclosure[0], enclosure[2])
-        half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + max(enclosure[1], enclosure[3])
-        return name, bottom, cut, top, rows * columns, (half_x, half_y)
+        core_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        core_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        half_x = core_x + max(enclosure[0], enclosure[2])
+        half_y = core_y + max(enclosure[1], enclosure[3])
+        metal = {bottom: (core_x + enclosure[0], core_y + enclosure[1]),
+                 top: (core_x + enclosure[2], core_y + enclosure[3])}
+        return name, bottom, cut, top, rows * columns, (half_x, half_y), metal
     if rects:
         routing = sorted((layer for layer in rects if layers[layer]["type"] == "ROUTING"),
                          key=lambda layer: layers[layer]["order"])
@@ -198,7 +202,9 @@ def def_via(words, layers, scale):
         everything = [rect for layer in rects for rect in rects[layer]]
         half_x = max(max(abs(rect[0]), abs(rect[2])) for rect in everything)
         half_y = max(max(abs(rect[1]), abs(rect[3])) for rect in everything)
-        return name, routing[0], cut_layers[0], routing[1], len(rects[cut_layers[0]]), (half_x, half_y)
+        metal = {layer: (max(max(abs(rect[0]), abs(rect[2])) for rect in rects[layer]),
+                         max(max(abs(rect[1]), abs(rect[3])) for rect in rects[layer])) for layer in routing}
+        return name, routing[0], cut_layers[0], routing[1], len(rects[cut_layers[0]]), (half_x, half_y), metal
     raise CheckError(f"via {name}: neither a rule nor rectangles")
 
 
@@ -213,7 +219,7 @@ def lef_via_shape(name, layers, lef_vias):
     above = [layer for layer in layers.values() if layer["type"] == "ROUTING" and layer["order"] > order]
     bottom = max(below, key=lambda layer: layer["order"])["name"]
     top = min(above, key=lambda layer: layer["order"])["name"]
-    return name, bottom, cut, top, via["cuts"][cut], (1.0, 1.0)
+    return name, bottom, cut, top, via["cuts"][cut], (1.0, 1.0), {}
 
 
 def read_def(path, layers, lef_vias, macros, wanted_nets):
@@ -293,9 +299,13 @@ def net_shapes(words, scale, layers, vias, lef_vias, macros, components, path):
         if len(points) == 1 and via is None:
             raise CheckError(f"{path}: {layer} wire of {words[1]} with one point and no via")
         if via is not None:
-            name, bottom, cut, top, cuts, extent = via_named(via)
+            name, bottom, cut, top, cuts, extent, metal = via_named(via)
             x, y = points[-1]
             places[(bottom, top)].append((x, y, cuts, cut, name, extent))
+
+            # The via's own metal on both layers is drawn too, so a piece in a via stack lies on it.
+            for metal_layer, (half_x, half_y) in metal.items():
+                wires[metal_layer].append(((x - half_x, y - half_y, x + half_x, y + half_y), f"VIA {name}"))
 
     while index < len(words):
         word = words[index]
