@@ -72,6 +72,31 @@ The floorplan check projects the placed cell area with the measured 4% growth
 and holds it to 56% within 2 points; on the routed design it compares the area
 as it is.
 
+Top floorplan
+-------------
+
+The four slices are stacked on the west side of the top, ``u_slice0`` at the
+south, all R0, so each slice's north pins open into the channel above it. The
+top's logic, the skid buffers and the two reorder buffers form a column east
+of the slices. The reorder buffers (416.64 x 191.34 um each) sit at the south
+end of that column, ``u_reorder_a`` MX below ``u_reorder_b`` R0, with a band of
+240 um between them for their pins, the logic at those pins and the result
+port. Each skid buffer is held in a region of 85 x 230 um beside its slice's
+result pins.
+
+.. code-block:: text
+
+   width  = 40 (west edge, IQ pins and the west strap) + 1,640 + 520 (east column) = 2,200 um
+   height = 30 (south band) + 4 x 827.82 + 3 x 40 (channels) + 40 (north band)     = 3,501.28 um
+   core   = die less 10 um on every side
+
+The east column's width follows from the reorder buffers and the skid regions,
+not from its cell area: the top's 5,091 cells take 202,880 um2, about 12% of
+the column. Counting the slices and the reorder buffers as macros, the top's
+utilization is 76.4% of the core (run ``t12``). The slices are placed on the
+row grid, so each channel, measured by the floorplan check as the gap between
+two slices' outlines, is 37.80 um against the limit of 40 um.
+
 Memory timing budget
 --------------------
 

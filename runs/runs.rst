@@ -120,3 +120,53 @@ runs that decided something are linked from the last column.
      - 0
      - 197,350
      - slack, electrical, clocks pass
+   * - r11
+     - ``pid_slice``
+     - rebuilt from the committed files on a new machine, whole sign-off: SIGNOFF PASS
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 349,827
+     - :doc:`slice_signoff`
+   * - t11
+     - ``pid_top``
+     - east column TopMetal1 straps 20 um wide; stopped at global routing
+     - -
+     - -
+     - -
+     - 2,059 (GRT-0116)
+     - -
+     - -
+     - :doc:`top_signoff`
+   * - t12
+     - ``pid_top``
+     - TopMetal1 straps over the slices, routed, whole sign-off; fails only on pending rows and record
+     - +1.345
+     - 0
+     - +0.072
+     - 978 over reserve at global route
+     - 0
+     - 202,880
+     - :doc:`top_signoff`
+   * - r13
+     - ``pid_slice``
+     - ``make signoff`` from a clean checkout, whole sign-off recorded: SIGNOFF PASS
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 349,827
+     - :doc:`slice_signoff`
+   * - t14
+     - ``pid_top``
+     - ``make signoff`` from a clean checkout, whole sign-off recorded: SIGNOFF PASS
+     - +1.345
+     - 0
+     - +0.072
+     - 978 over reserve at global route
+     - 0
+     - 202,883
+     - :doc:`top_signoff`

@@ -74,3 +74,13 @@ beside the via stack down to the ``u_coef`` delay cell listed as pin access.
 Not checked: metal density (sign-off's DRC runs without it and no fill is
 drawn), and the insides of the kit's SRAM macros, which DRC and LVS take as
 black boxes.
+
+Run ``r11`` rebuilt the slice from the committed files on a new machine, after
+the wrappers' assertions had been changed to judge only after reset (the
+netlist is unchanged), and repeated the whole sign-off: SIGNOFF PASS with 30
+checks passed, ``record`` among them, and every figure equal to ``r08``. The
+current density check gives 13.3% again (a cell's Metal1 pin on VSS).
+
+Run ``r13`` is the slice's part of ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit ``f51c4fc``: SIGNOFF PASS with the same figures, and
+``runs/signoff.csv`` unchanged.
