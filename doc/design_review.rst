@@ -78,7 +78,8 @@ First review
      - The wrapper forces the enables low in test mode and in reset, macro
        clocks stop in test mode, the controller leaves a guard cycle, and BIST
        starts only while the block is idle.
-     - assertion in every SRAM wrapper, in every run; top ``test=mbist``
+     - assertion in every SRAM wrapper, in every run; top ``test=tap`` and
+       ``test=mbist_fault``
    * - E4
      - A core reset was invisible from the APB side: an access waits forever
        and the enable stays set over cleared thresholds.
@@ -93,7 +94,8 @@ First review
      - medium
      - Done alone is synchronized, two cycles after the last compare, with the
        status held behind it.
-     - top ``test=mbist`` with a fault at the last address
+     - top ``test=mbist_fault`` with a fault at the last address of
+       ``u_slice2.u_bank_b``
    * - B1
      - The first outline did not hold 56% once scan, tree and repair were
        counted.
@@ -136,7 +138,8 @@ Second review
      - A first sample transfers only after ``ensemble_start``; where the slice
        must look at a sample it raises ``iq_ready`` only for a sample already
        seen, and ``ensemble_wait`` only with a free bank.
-     - slice ``test=first``, top ``test=reset_core``
+     - the slice bench's monitor in every run, slice ``test=barrier`` and
+       ``test=reset``, top ``test=reset_core``
    * - R3
      - ``presetn`` alone during an APB write clears the bridge's address and
        data while the request is still crossing, and the core writes wrong data
@@ -154,14 +157,16 @@ Second review
      - From an accepted start until done the block is not idle,
        ``ensemble_start`` is held off, and guarded accesses end with
        ``pslverr``.
-     - top ``test=mbist``
+     - top ``test=tap`` (status, refused accesses and no start while MBIST
+       runs)
    * - R5
      - A repeated MBIST polled right after its start returns the previous
        run's pass.
      - high
      - The TAP clears its own done flag when a start is updated and sets it
        only after the synchronized done has been seen low and then high.
-     - top ``test=mbist``
+     - top ``test=tap`` and ``test=mbist_fault`` (status polled right after a
+       second start)
    * - R6
      - A five-TMS reset leaves test mode set, so the macro clocks stay stopped
        and the block computes from stale memory outputs.
