@@ -223,7 +223,8 @@ signoff-quick:
 signoff-full:
 	signoff run signoff/pid_slice.toml -j $(THREADS)
 
-# whole sign-off of both levels from the committed files, then the project's own checks on the layouts
+# whole sign-off of both levels from the committed files, then the project's own checks on the layouts,
+# each also on a bad input that it must reject
 # Each level's run writes to build/signoff/LEVEL, where the top's run finds the slice's.
 signoff:
 	$(MAKE) views
@@ -232,6 +233,7 @@ signoff:
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
 	  scan-shift-final reset-x
+	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad
 
 # equivalence of the placed slice with its RTL
 EQUIV_DIR := build/flow/pid_slice/equivalence
