@@ -37,7 +37,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth place place-stages cts grt route final layout layout-stages views signoff check-clock-trunks \
+.PHONY: synth place place-stages cts grt route final layout layout-stages views signoff drc-extra-top check-clock-trunks \
   check-clock-trunks-bad signoff-quick signoff-full equivalence equivalence-inputs early check-floorplan check-floorplan-bad bench model ci clean
 
 # synthesis
@@ -234,6 +234,13 @@ signoff:
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
 	  scan-shift-final reset-x
 	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad
+
+# DRC of the routed top with the kit's extra rules, which the whole run leaves out (over an hour)
+drc-extra-top:
+	mkdir -p build
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pid_top.toml > build/pid_top_extra.toml
+	grep -q '^extra_rules = true$$' build/pid_top_extra.toml
+	signoff run build/pid_top_extra.toml --only drc --out build/signoff_top_drc_extra -j $(THREADS)
 
 # equivalence of the placed slice with its RTL
 EQUIV_DIR := build/flow/pid_slice/equivalence

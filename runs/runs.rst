@@ -170,3 +170,13 @@ runs that decided something are linked from the last column.
      - 0
      - 202,883
      - :doc:`top_signoff`
+   * - t15
+     - ``pid_top``
+     - DRC of the ``t14`` layout with the kit's extra rules (``make drc-extra-top``), 78 minutes
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`top_signoff`

@@ -122,7 +122,16 @@ through all ten chains pass on the final netlists; the four-state reset
 simulation of the RTL and of the synthesized netlists leaves no control output
 unknown.
 
-Not checked: the kit's extra DRC rules at the top (a release of this size
-leaves them out, and they take over an hour), density and fill at both levels,
+The whole run leaves out the kit's extra DRC rules at the top, as a release of
+this size does. Run ``t15`` ran them once on the same layout with
+``make drc-extra-top`` (the top's configuration with the extra rules on, DRC
+alone): no marker, in 78 minutes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4655 s
+   SIGNOFF PARTIAL pid_top_extra (not signed off): 1 passed
+
+Not checked: density and fill at both levels,
 and the insides of the slices and SRAMs, which the top's DRC and LVS take as
 black boxes (each slice passed both in its own run).
