@@ -436,3 +436,175 @@ macro about 0.5 ns ahead of the registers around it eases both.
 ``rst_n`` leaves every memory's contents undefined: a reset that lands during
 an access can damage the word being accessed. The coefficients must be loaded
 again after a core reset and after memory BIST, before the block is enabled.
+
+Size
+----
+
+The cell counts planned for the block were estimates: about 18,000 cells a
+slice and about 12,000 for the top's own logic, 84,000 in all. A slice
+synthesizes to 18,286 standard cells, close to its estimate. The specified
+function of the top synthesizes to about 5,100 cells, not 12,000, and nothing
+is added to it to reach the estimate. The planned size of the whole design is
+therefore about 77,000 cells at synthesis (4 x 18,000 + 5,100).
+
+The tables give the standard cells and their area by unit, at the slow corner.
+``make unit-sizes`` synthesizes each level with the libraries, constraints and
+settings of ``make synth`` but keeps every module, so each cell belongs to one
+unit. Macros are not counted, and at the top the slices are black boxes.
+
+.. list-table:: ``pid_slice`` by unit
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells
+     - Area (um2)
+   * - Corner-turn writer
+     - ``pid_corner_turn``
+     - 479
+     - 9,791
+   * - Bank wrappers (read capture)
+     - ``pid_sram_512x64`` x 2, ``pid_sram_256x64``
+     - 234
+     - 9,787
+   * - Slow-time reader
+     - ``pid_slow_time_reader``
+     - 531
+     - 16,916
+   * - Velocity estimator
+     - ``pid_velocity_estimator``
+     - 6,138
+     - 72,550
+   * - Depth smoother and cutoff
+     - ``pid_depth_smoother``
+     - 954
+     - 10,271
+   * - Coefficient fetch
+     - ``pid_coef_fetch``
+     - 206
+     - 4,168
+   * - Filter lanes
+     - ``pid_lanes``, ``pid_lane`` x 2
+     - 6,137
+     - 87,822
+   * - Output power sum
+     - ``pid_power``
+     - 1,554
+     - 21,402
+   * - Result port
+     - ``pid_result_port``
+     - 460
+     - 13,366
+   * - Configuration port
+     - ``pid_slice_config``
+     - 808
+     - 20,744
+   * - Memory BIST
+     - ``pid_slice_bist``, ``pid_march`` x 3
+     - 991
+     - 15,536
+   * - Other
+     - own logic of ``pid_slice``, ``pid_reset_sync``, one ``pid_clock_gate``
+     - 47
+     - 457
+   * - Sum of units
+     -
+     - 18,539
+     - 282,810
+   * - Flat synthesis (``make synth``)
+     -
+     - 18,286
+     - 281,362
+
+.. list-table:: ``pid_top``'s own logic by unit
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells
+     - Area (um2)
+   * - APB register file and bridge
+     - ``pid_apb_registers``, ``pid_bridge_core``, ``pid_sync`` x 4,
+       ``pid_reset_sync`` (core reset state)
+     - 754
+     - 14,676
+   * - TAP
+     - ``pid_tap``
+     - 246
+     - 4,129
+   * - Memory BIST control and marches
+     - ``pid_mbist_control``, ``pid_march`` x 2, ``pid_sync`` x 2
+     - 594
+     - 9,793
+   * - Ensemble start and idle
+     - ``pid_ensemble_control``
+     - 186
+     - 3,848
+   * - Result skid buffers
+     - ``pid_result_skid`` x 4
+     - 1,834
+     - 53,808
+   * - Reorder control and AXI4-Stream read-out
+     - ``pid_reorder``
+     - 1,398
+     - 24,580
+   * - Log compression
+     - ``pid_log_compressor``
+     - 196
+     - 1,696
+   * - Reorder buffer wrappers (read capture)
+     - ``pid_sram_512x32`` x 2
+     - 98
+     - 3,433
+   * - Other
+     - own logic of ``pid_top``, ``pid_reset_sync`` x 3
+     - 26
+     - 486
+   * - Sum of units
+     -
+     - 5,332
+     - 116,448
+   * - Flat synthesis (``make synth``)
+     -
+     - 5,091
+     - 114,400
+
+The AXI4-Stream port has no module of its own. Its four-word output queue is
+part of ``pid_reorder``. The sums of the units are larger than the flat
+synthesis by 253 cells in the slice and 241 at the top, nearly all of them
+buffers (245 and 186). With the modules kept, each module is buffered and
+optimized on its own, while the flat run shares buffers and merges logic across
+module borders. Without buffers and tie cells the sums come within 0.1%
+(slice) and 1.2% (top) of the flat counts.
+
+Layout adds cells. The scan flops replace the flops one for one, but the clock
+trees, timing, hold and electrical repair, tie cells and antenna diodes add
+about 3,300 cells to a slice and 6,100 to the top, most of them buffers and
+inverters. Placed counts are those of sign-off, without fill cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Placed cells
+     - Placed cell area (um2)
+     - Run
+   * - ``pid_slice``
+     - 18,286
+     - 21,584
+     - 349,827
+     - ``r13``
+   * - ``pid_top``, own logic
+     - 5,091
+     - 11,183
+     - 202,883
+     - ``t14``
+   * - Whole design (4 slices and the top)
+     - 78,235
+     - 97,519
+     - 1,602,191
+     -
+
+The whole design is placed with 97,519 standard cells against the estimate of
+84,000, and synthesizes to 78,235.

@@ -179,3 +179,30 @@ netlist-bist-bad:
 	fi
 	grep -m1 "ERROR: .*MBIST .*status" $(NETLIST_BIST_BAD)/tied.log
 	@echo "netlist-bist rejected a planted memory fault and a tied fail flag, as it must"
+
+# Synthesized size by unit
+
+.PHONY: unit-sizes
+
+UNIT_SIZES_OUT := build/unit_sizes
+UNIT_SIZES_THREADS := 4
+# Logic cells and area of the units, buffers and ties aside, must come within this share of the flat synthesis.
+UNIT_SIZES_LIMIT_PCT ?= 3
+UNITS_pid_slice := corner_turn=u_corner_turn memory_wrappers=u_bank_a,u_bank_b,u_coef slow_time_reader=u_reader \
+  velocity_estimator=u_velocity depth_smoother=u_smoother coefficient_fetch=u_fetch lanes=u_lanes power=u_power \
+  result_port=u_result slice_config=u_config slice_bist=u_bist
+UNITS_pid_top := apb_bridge=u_apb_registers,u_bridge_core,u_enable_sync,u_request_sync,u_acknowledge_sync,u_core_reset_hold,u_core_state_sync \
+  tap=u_tap mbist=u_mbist_control,u_march_a,u_march_b,u_bist_start_sync,u_bist_done_sync reorder=u_reorder \
+  log_compression=u_reorder/u_log_compressor result_skid=u_skid0,u_skid1,u_skid2,u_skid3 \
+  reorder_wrappers=u_reorder_a,u_reorder_b ensemble_control=u_ensemble_control
+
+# each level synthesized with its modules kept, counted by unit and held against the flat synthesis
+unit-sizes:
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory synth LEVEL=$(level) THREADS=$(UNIT_SIZES_THREADS) \
+	  $(if $(filter pid_top,$(level)),RTL_FILES="$(TOP_RTL_FILES)") &&) true
+	rm -rf $(UNIT_SIZES_OUT)
+	$(foreach level,$(LEVELS),mkdir -p $(UNIT_SIZES_OUT)/$(level) && \
+	  THREADS=$(UNIT_SIZES_THREADS) $(SYNTH_TOOL) tools/synth_units.tcl $(level) build/flow/$(level)/synth/files.f \
+	  constraints/$(level)/func.sdc $(UNIT_SIZES_OUT)/$(level) "$(BLACKBOXES_$(level))" build/flow/$(level)/synth/$(level).v \
+	  "$(UNITS_$(level))" $(UNIT_SIZES_LIMIT_PCT) 2>&1 | tee $(UNIT_SIZES_OUT)/$(level)/synth.log | grep -E '^(units|ERROR)' &&) true
+	cat $(foreach level,$(LEVELS),$(UNIT_SIZES_OUT)/$(level)/units.txt)
