@@ -62,8 +62,9 @@ draw then caught 26 of 30 and passes.
      - the register loads the same registered data half a cycle earlier, and
        threshold writes happen only while the block is idle
    * - ``pid_ensemble_control.sv:42``, ``armed_q[1]`` stuck at 1
-     - slice 1 lowers its wait in the same cycle as the others after every
-       start, so the barrier behaves the same
+     - the bit differs only between a start and the cycle in which slice 1's
+       lowered wait is registered, and there the other three armed bits hold
+       the barrier shut
    * - ``pid_reorder.sv:166``, buffer 1 claimed before its start
      - the number it is given is always the next odd ensemble, so neither the
        order nor ENSEMBLE_ERROR can change
@@ -71,3 +72,34 @@ draw then caught 26 of 30 and passes.
        reset
      - the affected flag only gates CTRL and STATUS writes, and in that state
        the address is a core address
+
+The top bench has a ``late_line`` run (``+test=late_line +seed=2``) for the
+``armed_q[1]`` survivor. Each line in turn begins an ensemble 300 to 700 cycles
+after the other three, and then stops inside that ensemble until the others
+have held their next first sample for longer than an ensemble takes to fill at
+plan (4,096 cycles). While a line is held, the run checks that no line takes a
+first sample, that SLICE_STATUS shows ``ensemble_wait`` on every other slice
+and the same next ensemble number on all four, and that the held ensemble is
+not read out early. Every result is compared with the reference, in line order
+and with its ensemble number. The seed sets the order of the lines, the filter
+set and the lengths, and every seed holds back each line once.
+
+The run does not catch the mutant, and no top test can. Every slice lowers its
+wait two cycles after the start pulse and raises it again only after 1,024
+more samples, so the mutated bit is never the one that opens the barrier. With
+the mutant planted, the run's log is the same cycle for cycle for seeds 1 to 4.
+A barrier that ignores slice 1's wait fails it at the first late start of
+line 1 (``first samples taken on 3 lines only in one cycle (1101)``).
+
+The bench takes at most twelve runs, so this run replaces the second
+``stalls`` seed. Line and branch coverage stay at 1,095 of 1,107 and 496 of
+503, with the same points uncovered. The draw was run again with the new list:
+
+.. code-block:: sh
+
+   signoff run signoff/pid_top.toml --only lock,design,bench,mutants --out build/tb_late/mutants -j 4
+
+It gave the same verdicts as before, 26 of 30 caught (bar 26, with 2 proved
+equivalent and 1 set aside) and 18 of 20 in control logic (bar 14). The four
+survivors of the first draw are those in the table, and the control draw
+keeps its two, in ``pid_slice_config.sv:75`` and ``pid_march.sv:86``.
