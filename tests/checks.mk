@@ -180,6 +180,87 @@ netlist-bist-bad:
 	grep -m1 "ERROR: .*MBIST .*status" $(NETLIST_BIST_BAD)/tied.log
 	@echo "netlist-bist rejected a planted memory fault and a tied fail flag, as it must"
 
+# Strict antenna rules on the routed top
+
+.PHONY: antenna-strict-top antenna-strict-top-bad
+
+ANTENNA_OUT := build/antenna_top
+ANTENNA_GDS ?= build/flow/pid_top/final/pid_top.gds
+ANTENNA_DEF ?= build/flow/pid_top/final/pid_top.def
+ANTENNA_SLICE_DEF ?= build/flow/pid_slice/final/pid_slice.def
+ANTENNA_SLICE_LEF ?= build/flow/pid_slice/views/pid_slice.lef
+ANTENNA_REPORT = $(ANTENNA_OUT)/$(notdir $(basename $(ANTENNA_GDS))).lyrdb
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK := $(ANTENNA_OUT)/antenna_strict.drc
+ANTENNA_THREADS := 2
+# Ant.b and Ant.d of the kit are 200 and 20. A metal ratio up to 220 may stand on this deck; vias get no allowance.
+ANTENNA_BAR ?= 220
+ANTENNA_VIA_BAR ?= 20
+ANTENNA_VIEWS = --def $(ANTENNA_DEF) --slice-def $(ANTENNA_SLICE_DEF) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) --lef $(ANTENNA_SLICE_LEF) \
+  --cell-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS),--macro-gds $(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+# strict antenna rules of the kit on a routed top GDS, then the worst ratio of each net class
+# The deck counts a layer's area only while no diffusion is joined to the net up to that layer, so a
+# driver that only a higher metal joins no longer hides the lower metals. It is built from the kit's
+# deck at run time. Its run of 20 minutes or more is reused while the GDS and the deck are unchanged.
+antenna-strict-top:
+	mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_DECK)
+	test $$(diff $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_DECK) | grep -c '^>') -eq 4
+	grep -q "put('has_diode', 0)" $(ANTENNA_DECK)
+	test -f $(ANTENNA_GDS)
+	inputs="$$(sha256sum < $(ANTENNA_GDS) | cut -c1-64) $$(sha256sum < $(ANTENNA_DECK) | cut -c1-64)"; \
+	if [ -f $(ANTENNA_REPORT) ] && [ "$$(cat $(ANTENNA_REPORT).inputs 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "antenna: $(ANTENNA_REPORT) is of this GDS and deck, not run again"; \
+	else \
+	  rm -f $(ANTENNA_REPORT) $(ANTENNA_REPORT).inputs; \
+	  echo "antenna: strict deck on $(ANTENNA_GDS) (sha256 $${inputs% *})"; \
+	  start=$$(date +%s); \
+	  klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=pid_top \
+	    -rd report=$(abspath $(ANTENNA_REPORT)) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_REPORT:.lyrdb=.log) 2>&1 \
+	    || { tail -20 $(ANTENNA_REPORT:.lyrdb=.log); exit 1; }; \
+	  echo "antenna: klayout took $$(( $$(date +%s) - start )) s" | tee -a $(ANTENNA_REPORT:.lyrdb=.log); \
+	  echo "$$inputs" > $(ANTENNA_REPORT).inputs; \
+	fi
+	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_REPORT) $(ANTENNA_VIEWS) \
+	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_REPORT:.lyrdb=.txt)
+
+# The summary must fail on a marker of 250 placed on the gate of the first sg13g2_inv_1 that stands
+# upright, on a marker at a corner of the die outside the core, on a cut report and on a missing one.
+# It reads the report of antenna-strict-top.
+ANTENNA_BAD := $(ANTENNA_OUT)/bad
+antenna-strict-top-bad:
+	test -f $(ANTENNA_REPORT) || { echo "no $(ANTENNA_REPORT): run antenna-strict-top first"; exit 1; }
+	rm -rf $(ANTENNA_BAD)
+	mkdir -p $(ANTENNA_BAD)
+	awk '$$3 == "sg13g2_inv_1" && $$5 == "PLACED" && $$10 == "N" { \
+	  x = $$7 / 1000 + 0.65; y = $$8 / 1000 + 0.59; \
+	  printf "%.3f %.3f %.3f %.3f 250\n", x, y, x + 0.13, y + 0.74; exit }' $(ANTENNA_DEF) > $(ANTENNA_BAD)/over.box
+	echo "1.000 1.000 1.130 1.740 150" > $(ANTENNA_BAD)/unmapped.box
+	set -e; for case in over unmapped; do \
+	  read x1 y1 x2 y2 ratio < $(ANTENNA_BAD)/$$case.box; \
+	  awk -v item="  <item>\n   <tags/>\n   <category>'Ant.b_Metal3'</category>\n   <cell>pid_top</cell>\n   <visited>false</visited>\n   <multiplicity>1</multiplicity>\n   <values>\n    <value>polygon: ($$x1,$$y1;$$x1,$$y2;$$x2,$$y2;$$x2,$$y1)</value>\n    <value>[#sum_m1_m3] float: $$ratio</value>\n   </values>\n  </item>" \
+	    '/^ <\/items>/ { print item; done = 1 } { print } END { exit !done }' $(ANTENNA_REPORT) > $(ANTENNA_BAD)/$$case.lyrdb; \
+	done
+	head -c 3000 $(ANTENNA_REPORT) > $(ANTENNA_BAD)/cut.lyrdb
+	set -e; for case in over unmapped cut missing; do \
+	  case $$case in \
+	    over) expected="metal ratio 250.0 over the bar of $(ANTENNA_BAR)" ;; \
+	    unmapped) expected="maps to no net" ;; \
+	    cut) expected="is unreadable" ;; \
+	    missing) expected="is missing" ;; \
+	  esac; \
+	  if python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_BAD)/$$case.lyrdb $(ANTENNA_VIEWS) \
+	      --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) > $(ANTENNA_BAD)/$$case.log 2>&1; then \
+	    cat $(ANTENNA_BAD)/$$case.log; echo "antenna-strict-top passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL: .*$$expected" $(ANTENNA_BAD)/$$case.log; \
+	done
+	@echo "antenna-strict-top rejected a ratio over the bar, an unmapped marker, a cut report and a missing one, as it must"
+
 # Synthesized size by unit
 
 .PHONY: unit-sizes

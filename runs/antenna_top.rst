@@ -1,0 +1,148 @@
+Strict antenna check of the top
+===============================
+
+The slice's LEF carries no antenna areas, so the router of the top cannot see
+the gates behind a slice input or the drivers behind a slice output. The flow
+places an ``sg13g2_antennanp`` beside every slice input and beside every gate
+that a slice output drives, before global routing. Sign-off's DRC cannot show
+whether those diodes are enough, because the kit's antenna deck takes a net as
+protected as soon as any diffusion joins it, even through the top metal.
+
+The routed top of run ``t14`` was therefore checked once with the stricter copy
+of the kit's antenna deck that the sign-off tool's notes give (``signoff help
+closing``, section ihp-sg13g2). In that copy a layer's area counts for as long
+as no diffusion of more than 0.16 um2 is joined to the net through that layer
+or a lower one, and no net is taken as protected. Every net is then judged
+against the kit's limits without a diode, which the deck reads from the kit's
+rule values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Ratio to the gate area
+     - Kit's limit
+     - Bar of the check
+   * - Ant.b
+     - cumulative metal, Metal1 to TopMetal2
+     - 200
+     - 220
+   * - Ant.d
+     - cumulative via, Via1 to TopVia2
+     - 20
+     - 20
+
+The notes let a metal ratio up to 220 stand. They give no allowance for vias,
+so the via bar is the kit's limit.
+
+Run
+---
+
+The strict deck is written into the build folder from the kit's deck at run
+time. It ran on copies of the ``t14`` layout in ``build/antenna_top`` (GDS
+sha256 ``b2f0a208bf3e03f973c778d12986b30fba9fd62bc52cbddb8ad96c57817deb72``,
+which the top's sign-off report also lists for its GDS input):
+
+.. code-block:: text
+
+   make antenna-strict-top ANTENNA_GDS=build/antenna_top/pid_top.gds \
+     ANTENNA_DEF=build/antenna_top/pid_top.def ANTENNA_SLICE_DEF=build/antenna_top/pid_slice.def \
+     ANTENNA_SLICE_LEF=build/antenna_top/pid_slice.lef
+
+KLayout read the merged GDS with the slices and SRAMs in full (185 million
+polygons) and took 1,250 s with two threads allowed (about 3 GB), keeping one
+core busy nearly throughout. The whole target took 21 minutes. The summary
+maps each marker to its gate, the gate to its pin (through the cell's own
+layout) and the pin to its net in the DEF. Gates inside a slice or SRAM are
+followed through the slice's DEF or the SRAM's layout to the block's pin.
+
+Result
+------
+
+The report holds no marker. Every net of the top, and every net inside the
+slices and SRAMs, is under the kit's limits of 200 (metal) and 20 (via), so no
+net needs a fix and the flow needs no change.
+
+.. code-block:: text
+
+   Strict antenna rules on pid_top: 0 markers
+   Kit limits in the report: Ant.b 200 (metal), Ant.d 20 (via); bars: metal 220, via 20
+   class                                     markers  nets  worst metal  net                                worst via  net
+   (a) top nets into slice inputs                  0     0        < 200  -                                       < 20  -
+   (b) top nets driven by slice outputs            0     0        < 200  -                                       < 20  -
+   (c) top-only nets                               0     0        < 200  -                                       < 20  -
+   (d) clock nets (clk, pclk, tck trees)           0     0        < 200  -                                       < 20  -
+   antenna: PASS, no top net over the bars
+
+A marker names only a net over the limit. To read the worst ratio of each
+class, the same deck ran once more on the same GDS with Ant.b and Ant.d
+lowered to 50 and 5, through a run-time copy of the kit's rule values
+(``-rd drc_json_default``), in 824 s. It gave 11,250 markers: 7,742 on top
+nets, 3,484 in the slice's own cell and 24 in the SRAMs' own cells. No net of
+any class reached a via ratio of 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Nets over 50
+     - Worst metal ratio
+     - Net
+   * - (a) top nets into slice inputs
+     - 47
+     - 172.9
+     - ``cfg_wdata[28]`` of each slice (``net2541``, ``net2549``, ``net4580``,
+       ``net5201``), at gates inside the slice
+   * - (b) top nets driven by slice outputs
+     - 42
+     - 197.6
+     - ``_00087_`` (``u_slice0`` ``res_cutoff[3]`` to ``hold6253``)
+   * - (c) top-only nets
+     - 550
+     - 199.3
+     - ``net3694`` (``rebuffer3696`` to ``_05365_`` pin C)
+   * - (d) clock nets
+     - 11
+     - 155.3
+     - ``clknet_23_0_0_clk`` (``clk`` tree)
+   * - slice's own nets (for all four slices)
+     - 300
+     - 196.2
+     - ``clk_trunk5080``
+   * - SRAMs' own layouts
+     - 2 SRAMs
+     - 122.0
+     - inside ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+
+Of the markers on top nets, 362 (on 43 nets of class (a)) lie inside a slice
+outline, at the slice's gates behind its inputs. The worst nets of classes (b)
+and (c) are within 1.5% of the limit. They reach their ratio on Metal4, so
+neither the driver nor a diode joins them through Metal4 or below. A change of
+their routing should be followed by this check again.
+
+Failing inputs
+--------------
+
+``make antenna-strict-top-bad`` runs the summary on four bad inputs, each of
+which must fail: a marker of 250 on the gate of the first upright
+``sg13g2_inv_1``, a marker at a corner of the die outside the core, a cut
+report and a missing one.
+
+.. code-block:: text
+
+   FAIL: _00481_: metal ratio 250.0 over the bar of 220
+   FAIL: marker of Ant.b_Metal3 at (1.065, 1.370) in pid_top maps to no net (no instance)
+   FAIL: build/antenna_top/bad/cut.lyrdb is unreadable: no element found: line 84, column 0
+   FAIL: build/antenna_top/bad/missing.lyrdb is missing
+
+The net of the first case is the one on that inverter's pin A in the DEF. The
+report of the run at 50 also fails with the bar lowered to 190, on 18 nets.
+
+Not checked
+-----------
+
+A ratio below the reporting limit of a run is not seen, so the figures above
+are the worst ratios over 50 only. The strict deck counts only a diffusion of
+more than 0.16 um2 (the kit's smallest diode, Ant.g) as protection, so a net
+whose drains are all smaller is judged as if it had no driver. The deck's
+other rules (Ant.a, Ant.c, Ant.g to Ant.i) gave no marker either.
