@@ -21,6 +21,10 @@ space := $(empty) $(empty)
 OUT := build/flow/$(LEVEL)
 DESIGN_JSON := designs/$(LEVEL).json
 
+# dummy fill of the routed GDS, in a Python that has KLayout's module
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_RUN = $(FILL_PYTHON) scripts/fill.py
+
 # content hash of files and names, so that a stage reruns when its inputs change
 hash_of = $(shell (echo $(1); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
 
@@ -61,7 +65,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 PLACE_DIR := $(OUT)/place
 LAYOUT_FILES_cts := $(wildcard flow/$(LEVEL)/cts*)
 LAYOUT_FILES_grt := $(wildcard flow/$(LEVEL)/route*)
-LAYOUT_FILES_final := $(wildcard flow/scripts/stage_*.tcl)
+LAYOUT_FILES_final := $(wildcard flow/scripts/stage_*.tcl) scripts/fill.py
 PLACE_INPUTS := $(filter-out $(LAYOUT_FILES_cts) $(LAYOUT_FILES_grt) $(LAYOUT_FILES_final) flow/scripts/slice_views.tcl,\
   $(wildcard flow/$(LEVEL)/* flow/scripts/* constraints/$(LEVEL)/*)) tools/tools.mk
 PLACE_STAMP := $(PLACE_DIR)/.stamp-$(call hash_of,$(SYNTH_STAMP) $(PLACE_INPUTS))
@@ -141,7 +145,9 @@ LAYOUT_PREVIOUS_grt = $(LAYOUT_STAMP_cts)
 LAYOUT_PREVIOUS_route = $(LAYOUT_STAMP_grt)
 LAYOUT_PREVIOUS_final = $(LAYOUT_STAMP_route)
 $(foreach stage,$(LAYOUT_STAGES),$(eval LAYOUT_STAMP_$(stage) := $(OUT)/$(stage)/.stamp-$$(call hash_of,$$(LAYOUT_PREVIOUS_$(stage)) $$(LAYOUT_FILES_$(stage)))))
-LAYOUT_EXTRA_final = cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final/$(LEVEL).gds && \
+LAYOUT_EXTRA_final = cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final/$(LEVEL)_unfilled.gds && \
+  $(FILL_RUN) --level $(LEVEL) --jobs $(THREADS) --in $(OUT)/final/$(LEVEL)_unfilled.gds --out $(OUT)/final/$(LEVEL).gds \
+    --report $(OUT)/final/fill.txt > $(OUT)/final/fill.log 2>&1 && cat $(OUT)/final/fill.txt && \
   cp $(ORFS_RESULTS)/6_final.v $(OUT)/final/$(LEVEL).v && cp $(ORFS_RESULTS)/6_final.sdc $(OUT)/final/$(LEVEL).sdc
 
 # Runs of one level share its work folder, so callers wait for each other as for placement.
@@ -339,6 +345,8 @@ ci: model
   check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
 
 TOP_THREADS := 5
+# fill cells farther than this from every other cell are taken out after routing (um)
+TOP_THIN_CLEARANCE := 5
 
 # slice views: the routed slice's once they are all written, else an abstract
 # The abstract follows the slice's latest database, so that the top's tree sees the slice's own tree
@@ -417,18 +425,18 @@ TOP_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.r
 # content hashes: each stage's stamp names the stage before it, so a change reruns what follows
 top_hash = $(shell (echo $(1) $(2); cat $(2) 2>/dev/null) | sha256sum | cut -c1-16)
 TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_top/config.mk \
-  $(wildcard constraints/pid_top/* flow/scripts/*) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE_GDS_FILE)
+  $(wildcard constraints/pid_top/* flow/scripts/*) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
 TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
 TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/global_route_repair.tcl flow/pid_top/hold_repair.tcl
-TOP_STAGE_FILES_route :=
-TOP_STAGE_FILES_final :=
+TOP_STAGE_FILES_route := flow/pid_top/thin_fillers.tcl
+TOP_STAGE_FILES_final := scripts/fill.py $(SLICE_GDS_FILE)
 TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_FILES_$(stage))) flow/pid_top/views.tcl,\
   $(wildcard flow/pid_top/*))
 TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(TOP_PLACE_FILES))
 TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
 TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP),$(TOP_STAGE_FILES_grt))
-TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP))
-TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP))
+TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP) thin=$(TOP_THIN_CLEARANCE),$(TOP_STAGE_FILES_route))
+TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP),$(TOP_STAGE_FILES_final))
 
 # The views are settled before the stamps are named, so each stage runs in a second make.
 place-top cts-top grt-top route-top final-top: abstract
@@ -512,7 +520,11 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	mkdir -p $(TOP_OUT)/route
 	date +%s > $(TOP_OUT)/route/start
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_OUT)/route/flow.log 2>&1 || { tail -40 $(TOP_OUT)/route/flow.log; exit 1; }
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell > $(TOP_OUT)/route/flow.log 2>&1 || { tail -40 $(TOP_OUT)/route/flow.log; exit 1; }
+	THIN_ODB=$(TOP_RESULTS)/5_3_fillcell.odb THIN_CLEARANCE=$(TOP_THIN_CLEARANCE) \
+	  $(TOP_PNR_RUN) flow/pid_top/thin_fillers.tcl > $(TOP_OUT)/route/thin_fillers.log 2>&1 || { tail -20 $(TOP_OUT)/route/thin_fillers.log; exit 1; }
+	grep "^thin fillers:" $(TOP_OUT)/route/thin_fillers.log
+	$(TOP_FLOW) do-5_route do-5_route.sdc >> $(TOP_OUT)/route/flow.log 2>&1 || { tail -40 $(TOP_OUT)/route/flow.log; exit 1; }
 	grep -hE "violations|DRT-0199|antenna" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/5_2_route.log | tail -8
 	$(call top_stage_report,route,$(TOP_RESULTS)/5_route.odb)
 	touch $@
@@ -525,7 +537,10 @@ $(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
 	date +%s > $(TOP_OUT)/final/start
 	$(TOP_FLOW) do-finish do-gds > $(TOP_OUT)/final/flow.log 2>&1 || { tail -40 $(TOP_OUT)/final/flow.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_OUT)/final/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final/pid_top.gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final/pid_top_unfilled.gds
+	$(FILL_RUN) --level pid_top --jobs $(TOP_THREADS) --in $(TOP_OUT)/final/pid_top_unfilled.gds --out $(TOP_OUT)/final/pid_top.gds \
+	  --report $(TOP_OUT)/final/fill.txt > $(TOP_OUT)/final/fill.log 2>&1 || { tail -20 $(TOP_OUT)/final/fill.log; exit 1; }
+	cat $(TOP_OUT)/final/fill.txt
 	cd $(TOP_OUT)/final && mv 6_final.odb pid_top.odb && mv 6_final.def pid_top.def && mv 6_final.v pid_top.v && mv 6_final.sdc pid_top.sdc
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_OUT)/final/pid_top.def PICTURE_PNG=$(TOP_OUT)/final/pid_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(TOP_OUT)/final/picture.log 2>&1

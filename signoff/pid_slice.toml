@@ -6,6 +6,14 @@ synth = "build/flow/pid_slice/synth/pid_slice.v"
 def = "build/flow/pid_slice/final/pid_slice.def"
 gds = "build/flow/pid_slice/final/pid_slice.gds"
 
+# The GDS carries the slice's dummy fill (Activ, GatPoly, Metal1 to Metal5). The kit's density rules
+# are judged in the top's run, over the whole die with the slices merged: TopMetal1 and TopMetal2
+# over a slice belong to the top's grid and fill, so the slice alone cannot meet TM1.c and TM2.c,
+# and an open rule here would leave the top open through its levels check. Run r17 judged the slice
+# alone: only those two rules failed.
+[decks]
+density = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pid_slice/func.sdc"]

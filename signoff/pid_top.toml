@@ -12,9 +12,11 @@ def = "build/flow/pid_top/final/pid_top.def"
 gds = "build/flow/pid_top/final/pid_top.gds"
 
 # The kit's extra rules take over an hour on the top's 7.7 mm2, and a release of this size leaves them
-# out; the slice's own runs keep them.
+# out; the slice's own runs keep them. The GDS carries the top's dummy fill and the slices' own; the
+# kit's density rules judge the whole die.
 [decks]
 extra_rules = false
+density = true
 
 # The supply taps, written with the floorplan into the included file, are the power sources. The
 # top bench's workload run gives the activity.
