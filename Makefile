@@ -345,8 +345,10 @@ ci: model
   check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
 
 TOP_THREADS := 5
-# fill cells farther than this from every other cell are taken out after routing (um)
+# fill cells farther than this from every other cell, in runs of at least this along a row, are taken
+# out after routing (um)
 TOP_THIN_CLEARANCE := 5
+TOP_THIN_MIN_RUN := 5
 
 # slice views: the routed slice's once they are all written, else an abstract
 # The abstract follows the slice's latest database, so that the top's tree sees the slice's own tree
@@ -435,7 +437,7 @@ TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_
 TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(TOP_PLACE_FILES))
 TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
 TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP),$(TOP_STAGE_FILES_grt))
-TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP) thin=$(TOP_THIN_CLEARANCE),$(TOP_STAGE_FILES_route))
+TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP) thin=$(TOP_THIN_CLEARANCE):$(TOP_THIN_MIN_RUN),$(TOP_STAGE_FILES_route))
 TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP),$(TOP_STAGE_FILES_final))
 
 # The views are settled before the stamps are named, so each stage runs in a second make.
@@ -521,7 +523,7 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	mkdir -p $(TOP_OUT)/route
 	date +%s > $(TOP_OUT)/route/start
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell > $(TOP_OUT)/route/flow.log 2>&1 || { tail -40 $(TOP_OUT)/route/flow.log; exit 1; }
-	THIN_ODB=$(TOP_RESULTS)/5_3_fillcell.odb THIN_CLEARANCE=$(TOP_THIN_CLEARANCE) \
+	THIN_ODB=$(TOP_RESULTS)/5_3_fillcell.odb THIN_CLEARANCE=$(TOP_THIN_CLEARANCE) THIN_MIN_RUN=$(TOP_THIN_MIN_RUN) \
 	  $(TOP_PNR_RUN) flow/pid_top/thin_fillers.tcl > $(TOP_OUT)/route/thin_fillers.log 2>&1 || { tail -20 $(TOP_OUT)/route/thin_fillers.log; exit 1; }
 	grep "^thin fillers:" $(TOP_OUT)/route/thin_fillers.log
 	$(TOP_FLOW) do-5_route do-5_route.sdc >> $(TOP_OUT)/route/flow.log 2>&1 || { tail -40 $(TOP_OUT)/route/flow.log; exit 1; }
