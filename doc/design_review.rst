@@ -174,3 +174,58 @@ Second review
      - Test-Logic-Reset clears the SCAN_SETUP update register, as ``trst_n``
        does.
      - top ``test=tap``
+
+Closure cases
+-------------
+
+Cases found in reading the first full pass (runs ``r13`` and ``t14``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The slice's abstract carries no antenna areas, and the kit's antenna
+       deck passes a net as soon as any diffusion joins it, even through a
+       higher metal. A top net into a slice input, or out of a slice output,
+       could break the antenna rule in the GDS while sign-off's DRC passes,
+       and nothing would show whether the diodes beside the slices are enough.
+     - medium
+     - None needed: the strict form of the kit's deck, which counts a driver
+       only through a diode, finds no net over the kit's limits of 200
+       (metal) and 20 (via) on the routed top. The worst metal ratios over
+       50 are 172.9 into slice inputs, 197.6 out of slice outputs, 199.3 on
+       top-only nets and 155.3 on clocks.
+     - run ``t16``, ``make antenna-strict-top`` (record *Strict antenna
+       check of the top*)
+   * - C2
+     - No top test holds one line back at an ensemble boundary for long, so
+       a fault in the barrier's armed bits (the surviving top mutant
+       ``armed_q[1]`` stuck at 1 in ``pid_ensemble_control.sv``) would go
+       unseen.
+     - medium
+     - A directed top test, ``late_line``, holds each line in turn 300 to 700
+       cycles late at an ensemble start and later stalls it inside an
+       ensemble for longer than an ensemble takes; it checks that no line
+       starts without it, SLICE_STATUS on every slice, and every result in
+       line order with its ensemble number. The mutant still survives: every
+       slice lowers its wait two cycles after the start pulse, so the mutated
+       bit is never the one that opens the barrier, and no test at the top's
+       ports can show it. A barrier that ignores slice 1's wait fails the
+       test.
+     - top ``test=late_line``; the top's mutants drawn again (record
+       *Mutants of the top bench*)
+   * - C3
+     - The records give the worst slack of each level but no path, so the
+       slice's fast-corner hold of +0.019 ns cannot be traced or judged.
+     - low
+     - The five worst setup and hold endpoints of each level at its binding
+       corner stand in its sign-off record as the sign-off report's lines,
+       with where the slice's worst hold paths are and what sets them.
+     - runs ``r18`` and ``t21`` (records of the slice's and the top's
+       sign-off)

@@ -62,7 +62,8 @@ Hand-off views
 --------------
 
 ``make views-top`` builds the views of ``pid_top`` in
-``build/flow/pid_top/views``: the GDS with the slices merged, a LEF abstract,
+``build/flow/pid_top/views``: the GDS with the slices merged and the dummy
+fill drawn, a LEF abstract,
 one Liberty view and one SPEF for each of the slow, typical and fast corners,
 the final netlist, and the functional SDC. Each Liberty view is written in a
 session that has only its own corner loaded, from the functional constraints
@@ -74,5 +75,15 @@ The supply tap coordinates are in ``signoff/pid_top.taps.toml`` and in
 checkout, runs the sign-off command on the slice and then on the top, and runs
 the project's own checks on the routed layouts.
 
-No metal or active fill is drawn at either level, and the kit's density rules
-are not run, so fill and the density check are left to the chip's assembly.
+Fill and density
+----------------
+
+``pid_top``'s GDS carries the kit's dummy fill on every layer from Activ to
+TopMetal2, its own and the slices', and meets the kit's density rules by
+itself: every global rule and every 800 um window (run ``t21``; figures in
+:doc:`physical`, Fill and density). The chip needs to draw no fill over the
+block. Fill stops 1 um inside the block's edge (3 um on TopMetal1 and
+TopMetal2), so the chip's own fill must keep the rules' spacing from the edge
+as it would from any drawn shape. The fill is not in the extraction: the
+block's timing views leave out its coupling. Chip-level density windows that
+straddle the block's edge see its densities as given in that table.

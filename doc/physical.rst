@@ -232,3 +232,95 @@ DC limit, which is 0.42 of that limit, in every wire and via at peak workload:
 
 The binding places are the Via4 cuts onto the macros' Metal4 pins, the Metal1
 rails and the TopVia2 cuts at the taps.
+
+Fill and density
+----------------
+
+Both levels carry the kit's dummy fill, drawn by ``scripts/fill.py`` into the
+routed GDS after the final stage, as plain boxes on the filler datatypes in the
+level's own top cell. The database, the netlist and the extraction hold no
+fill: timing is signed off without its coupling. The kit's density rules run
+in the top's sign-off, over the whole die with the slices merged, and they ran
+once on the slice alone (run ``r17``).
+
+* Fill boxes keep to the kit's filler rules: Activ 1.2 to 4.9 um at 0.42 um
+  spacing, GatPoly 0.7 to 5 um at 0.8 um, Metal1 to Metal5 1 to 5 um at
+  0.42 um, TopMetal1 and TopMetal2 5 to 10 um at 3 um, with the rules'
+  spacings to drawn shapes, NWell, Cont and the like.
+* No fill is drawn inside an SRAM, on any layer, or within 1 um of one
+  (3 um on the top metals, which also keep clear of the slices' SRAMs).
+* Activ and GatPoly fill stays off every cell's outline. The rows are full of
+  fill cells, so in the slice the front-end fill goes only into the macro
+  halos and the core's edge; GatPoly finds almost no room beside the Activ
+  fill, and the slice's own poly already stands at 23.9%.
+* At the top, Metal1 to Metal5, Activ and GatPoly fill is drawn in the top's
+  own areas, 1 um clear of the slices; TopMetal1 and TopMetal2 fill covers the
+  whole die, 3 um clear of the slices' TopMetal1 pins and of the top's straps.
+* The top's rows east of the slices and in the channels are mostly empty, and
+  the fill cells there carry less Activ than the global minimum asks for. After
+  routing, the fill cells more than 5 um from any other cell are taken out
+  where they stand in runs of at least 5 um along a row
+  (``flow/pid_top/thin_fillers.tcl``, 355,462 of 453,669), and the GDS fill
+  draws Activ and metal fill in their place. The rows' Metal1 rails stay. A
+  shorter run stays, since a gap of one site between two NWells breaks NW.b
+  (run ``t20``).
+
+Density of each layer in % of the die, from sign-off's density run (rules
+AFil.g, GFil.g, M1.j to M5.k, TM1.c to TM2.d; every 800 x 800 um window is also
+held to AFil.g2 and g3 and MnFil.h and k):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's global range
+     - ``pid_slice`` alone (``r17``)
+     - ``pid_top`` (``t21``)
+   * - Activ
+     - 35 to 55
+     - 35.33
+     - 43.36
+   * - GatPoly
+     - at least 15
+     - 23.87
+     - 18.73
+   * - Metal1
+     - 35 to 60
+     - 41.66
+     - 42.37
+   * - Metal2
+     - 35 to 60
+     - 41.38
+     - 45.99
+   * - Metal3
+     - 35 to 60
+     - 42.99
+     - 47.55
+   * - Metal4
+     - 35 to 60
+     - 47.93
+     - 50.54
+   * - Metal5
+     - 35 to 60
+     - 38.03
+     - 44.62
+   * - TopMetal1
+     - 25 to 70
+     - 15.61 (not met)
+     - 44.14
+   * - TopMetal2
+     - 25 to 70
+     - 0.00 (not met)
+     - 49.02
+
+The slice cannot meet TM1.c and TM2.c by itself: its TopMetal1 is its supply
+pins, and TopMetal1 and TopMetal2 over it belong to the top's grid, which lays
+its straps in the gaps between those pins and crosses the slice with
+TopMetal2 at a pitch that does not repeat from slice to slice. Both rules are
+met at the top, where the slices' layouts are merged with the top's straps and
+fill. The slice's sign-off therefore leaves the density rules to the top's
+run: with them on, the slice is open on those two rules (``r17``), and an open
+slice leaves the top open through its check of the hardened block. Every
+800 um window over the slices is judged in the top's run. Activ is the
+tightest figure in the slice, 0.33 points over the minimum, as its free area
+is only the halos and the core's edge.

@@ -180,3 +180,63 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`top_signoff`
+   * - t16
+     - ``pid_top``
+     - strict antenna rules on the ``t14`` GDS (``make antenna-strict-top``): no net over the kit's limits
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`antenna_top`
+   * - r17
+     - ``pid_slice``
+     - ``r13`` layout with dummy fill, whole sign-off with the density rules: SIGNOFF OPEN on TM1.c and TM2.c only
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 2 (TM1.c, TM2.c)
+     - 349,827
+     - :doc:`slice_signoff`
+   * - r18
+     - ``pid_slice``
+     - as ``r17``, density left to the top's run: SIGNOFF PASS
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 349,827
+     - :doc:`slice_signoff`
+   * - t20
+     - ``pid_top``
+     - ``t14`` routing with fill cells thinned and dummy fill, whole sign-off stopped in DRC: 152 NW.b markers at one-site gaps
+     - +1.345
+     - 0
+     - +0.072
+     - 978 over reserve at global route
+     - 152 (NW.b)
+     - 202,883
+     - :doc:`top_signoff`
+   * - t21
+     - ``pid_top``
+     - as ``t20`` with fill cells taken out only in runs of 5 um, whole sign-off with the density rules: SIGNOFF PASS
+     - +1.345
+     - 0
+     - +0.072
+     - 978 over reserve at global route
+     - 0
+     - 202,883
+     - :doc:`top_signoff`
+   * - t22
+     - ``pid_top``
+     - DRC of the ``t21`` layout with the kit's extra rules (``make drc-extra-top``)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`top_signoff`

@@ -84,3 +84,76 @@ current density check gives 13.3% again (a cell's Metal1 pin on VSS).
 Run ``r13`` is the slice's part of ``make signoff SIGNOFF_FLAGS=--record`` in a
 clean checkout of commit ``f51c4fc``: SIGNOFF PASS with the same figures, and
 ``runs/signoff.csv`` unchanged.
+
+Fill, density and worst paths (runs ``r17`` and ``r18``)
+---------------------------------------------------------
+
+The final stage now draws the kit's dummy fill into the routed GDS
+(``scripts/fill.py``; :doc:`../doc/physical`, Fill and density); the routing,
+netlist and extraction are those of ``r13``. Fill added 36,164 um2 of Activ
+in the macro halos and at the core's edge, 1 um2 of GatPoly (the Activ fill
+leaves no other room), and 205,671 to 406,025 um2 on each of Metal1 to Metal5.
+
+Run ``r17`` was the whole sign-off with the kit's density rules on. A first
+try of it was stopped once its DRC had shown one GFil.e marker: a GatPoly fill
+box 1.0 um from an NWell, for a rule of 1.1 um, which the fill script had taken
+from the Activ rule. With that fixed, every rule passed, the kit's extra rules and the fill rules among
+them, but two:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 715 s
+           fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.' at (820.00, 413.91) in pid_slice
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (820.00, 413.91) in pid_slice
+   SIGNOFF OPEN pid_slice (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+
+The densities were Activ 35.33%, GatPoly 23.87%, Metal1 to Metal5 41.66,
+41.38, 42.99, 47.93 and 38.03%, TopMetal1 15.61% and TopMetal2 0%. The slice
+cannot meet the two top-metal rules alone, and its open verdict would leave
+the top open, so its configuration leaves density to the top's run, which
+judges the whole die with the slices merged. Run ``r18`` repeated the whole
+sign-off so:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 175 s
+   PASS  lvs          11 of 11 items passed, 344 s
+   PASS  drc          3 of 3 items passed, 749 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pid_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The die area goal of the lock (1,357,625 um2) holds with 1,357,620 um2. The
+figures equal those of ``r13``.
+
+The binding corners are the slow one for setup and the fast one for hold;
+``func`` and ``bist`` give the same worst paths, and ``shift`` has 15.58 ns of
+setup and 0.049 ns of hold. The five worst endpoints of ``func``, as the
+sign-off report (``timing/func/CORNER/sta.tsv``) gives them, with slack, end
+and start:
+
+.. code-block:: text
+
+   slow, setup
+   slack  max  setup  0  0.974418  u_smoother.cutoff_q[2]$_DFF_P_/D   u_velocity.gate_out[5]$_DFF_P_/Q
+   slack  max  setup  0  0.976134  u_velocity.y_q[26]$_DFFE_PP_/D     u_velocity.cordic_step_q[1]$_DFFE_PN0P_/Q
+   slack  max  setup  0  0.988301  u_velocity.x_q[26]$_DFFE_PP_/D     u_velocity.cordic_step_q[1]$_DFFE_PN0P_/Q
+   slack  max  setup  0  0.993921  u_velocity.z_q[16]$_DFFE_PP_/D     u_velocity.cordic_step_q[1]$_DFFE_PN0P_/Q
+   slack  max  setup  0  1.001009  u_velocity.y_q[23]$_DFFE_PP_/D     u_velocity.cordic_step_q[1]$_DFFE_PN0P_/Q
+   fast, hold
+   slack  min  hold   0  0.018870  u_coef.u_macro/A_DIN[0]            u_fetch.data_q[0]$_DFFE_PP_/Q
+   slack  min  hold   0  0.022481  u_bank_a.u_macro/A_DIN[3]          u_corner_turn.write_data_q[3]$_DFFE_PP_/Q
+   slack  min  hold   0  0.032114  u_bank_a.u_macro/A_DIN[39]         u_corner_turn.write_data_q[7]$_DFFE_PP_/Q
+   slack  min  hold   0  0.034486  u_bank_b.u_macro/A_BIST_DIN[21]    u_bist.u_march_bank_b.din_odd_q$_DFFE_PN0P_/Q
+   slack  min  hold   0  0.035122  u_bank_b.u_macro/A_BIST_DIN[23]    u_bist.u_march_bank_b.din_odd_q$_DFFE_PN0P_/Q
+
+All five worst hold paths end at an SRAM's data inputs, from the register that
+sits at the macro's pins: the coefficient fetch's data into ``u_coef``, the
+corner turn's write data into ``u_bank_a`` and the march's data into
+``u_bank_b``'s BIST port. The macro's input hold time sets them: 0.38 ns at the
+fast corner (``hold.rpt``), plus 0.05 ns of uncertainty. The macro clock comes
+off the trunk through its delay cell and clock gate, about 0.15 ns before the
+launching register's clock at this corner (0.529 against 0.678 ns at
+``u_coef``), which the plan chose for the read path at the slow corner; the
+register's clock to output (0.18 ns) and one repair buffer (0.10 ns) are the
+rest of the path. The worst setup paths are inside the velocity estimator's
+CORDIC and its output into the depth smoother's cutoff.
