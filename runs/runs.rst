@@ -240,3 +240,23 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`top_signoff`
+   * - r19
+     - ``pid_slice``
+     - ``make signoff`` in a clean checkout of ``6c82bd7``, empty build folder: SIGNOFF PASS, layout equal to ``r18``
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 349,827
+     - :doc:`slice_signoff`
+   * - t23
+     - ``pid_top``
+     - the top's part of the same ``make signoff``: SIGNOFF PASS, layout equal to ``t21``, own checks and their bad inputs pass
+     - +1.345
+     - 0
+     - +0.072
+     - 978 over reserve at global route
+     - 0
+     - 202,883
+     - :doc:`top_signoff`

@@ -157,3 +157,10 @@ launching register's clock at this corner (0.529 against 0.678 ns at
 register's clock to output (0.18 ns) and one repair buffer (0.10 ns) are the
 rest of the path. The worst setup paths are inside the velocity estimator's
 CORDIC and its output into the depth smoother's cutoff.
+
+Run ``r19`` is the slice's part of ``make signoff`` in a clean checkout of
+commit ``6c82bd7`` with an empty build folder. Its DEF is equal byte for byte
+to ``r18``'s and its GDS equal in content (KLayout's layout compare; the files
+differ only in their time stamps); every figure is the same, and the verdict
+is SIGNOFF PASS with 29 checks passed (the lock check was not applicable in
+that checkout, which had no locked copy beside it).

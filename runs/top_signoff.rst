@@ -227,3 +227,18 @@ The worst setup paths run from the result skid buffers' read pointers into
 the reorder's pick register, and the worst hold paths end at the reorder
 buffers' data and BIST data inputs, from the registers at their pins, as in
 the slice.
+
+Run ``t23`` is the top's part of the same ``make signoff`` in a clean checkout
+of commit ``6c82bd7`` with an empty build folder, which took 62 minutes with
+the slice's. Its DEF is equal byte for byte to ``t21``'s, every figure and
+density is the same, the verdict is SIGNOFF PASS with 30 checks passed (lock
+not applicable there, as for ``r19``), and every own check and each of their
+bad inputs passed.
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1206 s
+   PASS  drc          3 of 3 items passed, 1744 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pid_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
