@@ -63,10 +63,12 @@ $(SYNTH_STAMP):
 ORFS_WORK := $(abspath $(OUT))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 PLACE_DIR := $(OUT)/place
+# scripts that run on a finished layout and change none
+LAYOUT_FREE_FILES := flow/scripts/slice_views.tcl
 LAYOUT_FILES_cts := $(wildcard flow/$(LEVEL)/cts*)
 LAYOUT_FILES_grt := $(wildcard flow/$(LEVEL)/route*)
 LAYOUT_FILES_final := $(wildcard flow/scripts/stage_*.tcl) scripts/fill.py
-PLACE_INPUTS := $(filter-out $(LAYOUT_FILES_cts) $(LAYOUT_FILES_grt) $(LAYOUT_FILES_final) flow/scripts/slice_views.tcl,\
+PLACE_INPUTS := $(filter-out $(LAYOUT_FILES_cts) $(LAYOUT_FILES_grt) $(LAYOUT_FILES_final) $(LAYOUT_FREE_FILES),\
   $(wildcard flow/$(LEVEL)/* flow/scripts/* constraints/$(LEVEL)/*)) tools/tools.mk
 PLACE_STAMP := $(PLACE_DIR)/.stamp-$(call hash_of,$(SYNTH_STAMP) $(PLACE_INPUTS))
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -287,14 +289,16 @@ early:
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(OUT)/place/$(LEVEL).def
+CHECK_PIN_ORDER ?= flow/$(LEVEL)/pin_order.txt
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
 check-floorplan:
 	LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/$(LEVEL)/config.mk \
-	  $(PNR_RUN) scripts/check_floorplan.tcl
+	  CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) CHECK_PIN_ORDER_TCL=flow/scripts/pin_order.tcl $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The same check on a copy of the placed slice with u_bank_a turned R180 must fail.
+# The same check on a copy of the placed slice with u_bank_a turned R180 must fail, and so must one on a copy
+# with iq_data[0] moved up by one pitch.
 check-floorplan-bad:
 	mkdir -p build/flow/pid_slice/bad
 	sed -E '/u_bank_a\.u_macro/ s/ FS ;/ S ;/' build/flow/pid_slice/place/pid_slice.def > build/flow/pid_slice/bad/pid_slice.def
@@ -305,6 +309,20 @@ check-floorplan-bad:
 	fi
 	grep "FAIL: u_bank_a.u_macro is R180, expected MX" build/flow/pid_slice/bad/check.log
 	@echo "check-floorplan rejected a macro turned R180, as it must"
+	$(call move_pin,build/flow/pid_slice/place/pid_slice.def,iq_data[0],4200,build/flow/pid_slice/bad/pid_slice_pin.def)
+	if $(MAKE) check-floorplan LEVEL=pid_slice CHECK_DEF=build/flow/pid_slice/bad/pid_slice_pin.def \
+	  > build/flow/pid_slice/bad/check_pin.log 2>&1; then \
+	  echo "check-floorplan passed a moved pin"; exit 1; \
+	fi
+	grep "FAIL: iq_data\[0\] is at" build/flow/pid_slice/bad/check_pin.log
+	@echo "check-floorplan rejected a pin moved off its pin order, as it must"
+
+# Copy a DEF with one pin moved up by a distance in database units; arguments: DEF, pin, distance, copy.
+define move_pin
+	awk -v name='$(2)' -v distance=$(3) '$$1 == "-" && $$2 == name { found = 1 } \
+	  found && /\+ (FIXED|PLACED) \(/ { $$5 += distance; found = 0; moved = 1 } { print } END { exit !moved }' $(1) > $(4)
+	test $$(diff $(1) $(4) | grep -c '^>') -eq 1
+endef
 
 clean:
 	rm -rf build/flow
@@ -427,7 +445,7 @@ TOP_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.r
 # content hashes: each stage's stamp names the stage before it, so a change reruns what follows
 top_hash = $(shell (echo $(1) $(2); cat $(2) 2>/dev/null) | sha256sum | cut -c1-16)
 TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_top/config.mk \
-  $(wildcard constraints/pid_top/* flow/scripts/*) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
+  $(filter-out $(LAYOUT_FREE_FILES),$(wildcard constraints/pid_top/* flow/scripts/*)) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
 TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
 TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/global_route_repair.tcl flow/pid_top/hold_repair.tcl
 TOP_STAGE_FILES_route := flow/pid_top/thin_fillers.tcl
@@ -574,12 +592,15 @@ views-top: final-top
 
 # floorplan rules of the top on its placed DEF
 TOP_CHECK_DEF ?= $(TOP_PLACE)/pid_top.def
+TOP_CHECK_PIN_ORDER ?= flow/pid_top/pin_order.txt
 
 check-floorplan-top:
 	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_TAPS=signoff/pid_top.taps.toml \
-	  CHECK_CONFIG=flow/pid_top/config.mk $(TOP_PNR_RUN) scripts/check_floorplan_top.tcl
+	  CHECK_CONFIG=flow/pid_top/config.mk CHECK_PIN_ORDER=$(TOP_CHECK_PIN_ORDER) CHECK_PIN_ORDER_TCL=flow/scripts/pin_order.tcl \
+	  $(TOP_PNR_RUN) scripts/check_floorplan_top.tcl
 
-# The same check on a copy of the placed top with u_slice2 turned MX must fail.
+# The same check on a copy of the placed top with u_slice2 turned MX must fail, and so must one on a copy with
+# m_axis_tvalid moved up by 4.2 um.
 check-floorplan-top-bad:
 	mkdir -p $(TOP_OUT)/bad
 	sed -E '/^ *- u_slice2 pid_slice/ s/ N ;/ FS ;/' $(TOP_PLACE)/pid_top.def > $(TOP_OUT)/bad/pid_top.def
@@ -589,6 +610,12 @@ check-floorplan-top-bad:
 	fi
 	grep "FAIL: u_slice2 is MX, expected R0" $(TOP_OUT)/bad/check.log
 	@echo "check-floorplan-top rejected a slice turned MX, as it must"
+	$(call move_pin,$(TOP_PLACE)/pid_top.def,m_axis_tvalid,4200,$(TOP_OUT)/bad/pid_top_pin.def)
+	if $(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP_OUT)/bad/pid_top_pin.def > $(TOP_OUT)/bad/check_pin.log 2>&1; then \
+	  echo "check-floorplan-top passed a moved pin"; exit 1; \
+	fi
+	grep "FAIL: m_axis_tvalid is at" $(TOP_OUT)/bad/check_pin.log
+	@echo "check-floorplan-top rejected a pin moved off its pin order, as it must"
 
 # trunk width and spacing of the top's clocks on the routed DEF
 TOP_TRUNK_DEF ?= $(TOP_OUT)/final/pid_top.def
@@ -607,3 +634,4 @@ check-clock-trunks-top-bad:
 	fi
 	grep "FAIL: clk has no non-default rule" $(TOP_OUT)/bad/trunk.log
 	@echo "check-clock-trunks-top rejected a clk trunk without its rule, as it must"
+

@@ -153,6 +153,12 @@ if {$level eq "pid_slice"} {
   set expected_chains 2
 }
 
+# pins against the committed pin order
+source $::env(CHECK_PIN_ORDER_TCL)
+set differences [pin_order_differences $::env(CHECK_PIN_ORDER)]
+foreach difference $differences { fail $difference }
+if {![llength $differences]} { puts "pins: every pin where $::env(CHECK_PIN_ORDER) puts it" }
+
 # scan chains: follow each from its scan input through the flops' scan data pins
 # Placement buffers the scan ports and long scan nets, so the trace walks through buffers and inverters.
 proc scan_sinks {net {depth 0}} {

@@ -159,6 +159,12 @@ foreach index {0 1 2 3} {
   if {!$misplaced} { puts "iq${index}_* pins are level with u_slice$index" }
 }
 
+# pins against the committed pin order
+source $::env(CHECK_PIN_ORDER_TCL)
+set differences [pin_order_differences $::env(CHECK_PIN_ORDER)]
+foreach difference $differences { fail $difference }
+if {![llength $differences]} { puts "pins: every pin where $::env(CHECK_PIN_ORDER) puts it" }
+
 # supply grid
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} connected] || !$connected} { fail "power grid of $net: $connected" }
