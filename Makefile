@@ -240,8 +240,9 @@ signoff:
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
-	  scan-shift-final reset-x
-	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad
+	  scan-shift-final reset-x ir-report
+	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
+	  ir-report-bad
 
 # DRC of the routed top with the kit's extra rules, which the whole run leaves out (over an hour)
 drc-extra-top:

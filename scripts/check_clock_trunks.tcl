@@ -96,6 +96,7 @@ proc gap {a b} {
 # check the width of each trunk segment
 set bucket [expr {int(20 * $dbu)}]
 set trunk_segments {}
+set trunk_wires {}
 set lower_length 0.0
 set patch_count 0
 foreach net $trunk_nets {
@@ -106,6 +107,7 @@ foreach net $trunk_nets {
   foreach box $boxes {
     lassign $box layer x0 y0 x1 y1 segment
     if {!$segment} continue
+    lappend trunk_wires [list $net $layer $x0 $y0 $x1 $y1]
     set default_width [[$tech findLayer $layer] getWidth]
     set width [expr {min($x1 - $x0, $y1 - $y0)}]
     set length [expr {max($x1 - $x0, $y1 - $y0)}]
@@ -145,8 +147,45 @@ foreach segment $trunk_segments {
   }
 }
 
+# index every trunk wire for the report
+# Each wire is binned with a reach of 20 um, so that every shape closer than that finds it.
+set report [expr {[info exists ::env(TRUNK_REPORT)] ? $::env(TRUNK_REPORT) : ""}]
+set report_reach [expr {20 * $dbu}]
+set report_index {}
+set nearest {}
+if {$report ne ""} {
+  set number 0
+  foreach wire $trunk_wires {
+    lassign $wire net layer x0 y0 x1 y1
+    for {set i [expr {int(($x0 - $report_reach) / $bucket)}]} {$i <= int(($x1 + $report_reach) / $bucket)} {incr i} {
+      for {set j [expr {int(($y0 - $report_reach) / $bucket)}]} {$j <= int(($y1 + $report_reach) / $bucket)} {incr j} {
+        dict lappend report_index "$layer,$i,$j" $number
+      }
+    }
+    incr number
+  }
+}
+
+# Keep the gap from each trunk wire to the nearest shape of another owner.
+proc measure {owner layer x0 y0 x1 y1} {
+  for {set i [expr {int($x0 / $::bucket)}]} {$i <= int($x1 / $::bucket)} {incr i} {
+    for {set j [expr {int($y0 / $::bucket)}]} {$j <= int($y1 / $::bucket)} {incr j} {
+      if {![dict exists $::report_index "$layer,$i,$j"]} continue
+      foreach number [dict get $::report_index "$layer,$i,$j"] {
+        lassign [lindex $::trunk_wires $number] net - sx0 sy0 sx1 sy1
+        if {$owner eq $net} continue
+        set space [gap [list $sx0 $sy0 $sx1 $sy1] [list $x0 $y0 $x1 $y1]]
+        if {![dict exists $::nearest $number] || $space < [dict get $::nearest $number]} {
+          dict set ::nearest $number $space
+        }
+      }
+    }
+  }
+}
+
 # Compare a neighbour's box with the trunk segments near it.
 proc compare {owner layer x0 y0 x1 y1} {
+  if {$::report ne ""} { measure $owner $layer $x0 $y0 $x1 $y1 }
   if {$layer ni $::trunk_layers} return
   set seen {}
   for {set i [expr {int($x0 / $::bucket)}]} {$i <= int($x1 / $::bucket)} {incr i} {
@@ -174,7 +213,10 @@ proc compare {owner layer x0 y0 x1 y1} {
 # check the spacing to other nets, supply wires and macro obstructions
 set close 0
 foreach net [$block getNets] {
-  if {$net in $trunk_nets} continue
+  if {$net in $trunk_nets} {
+    if {$report ne ""} { foreach box [wire_boxes $net] { measure $net {*}[lrange $box 0 4] } }
+    continue
+  }
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
@@ -205,6 +247,63 @@ foreach inst [$block getInsts] {
   }
 }
 if {$close > 40} { puts "... [expr {$close - 40}] more spacing faults" }
+
+# write the trunk report
+proc um {value} { format %.3f [expr {$value / $::dbu}] }
+proc spacing_text {value} {
+  if {$value < $::report_reach} { return [um $value] }
+  return ">20"
+}
+if {$report ne ""} {
+  set file [open $report w]
+  puts $file "Clock trunk of $::env(CHECK_ODB), from the clk port to the first clock gates and tree buffers"
+  puts $file "Coordinates, lengths, widths and spacings are in um. Spacing is the edge distance to the nearest wire or via"
+  puts $file "of another net, supply nets included, or macro obstruction on the same layer, and '>20' means none within"
+  puts $file "20 um. A rule value of '-' means that the net's rule gives none for the layer."
+  puts $file ""
+  set row "%-6s %-22s %-7s %10s %10s %10s %10s %9s %7s %6s %6s %8s"
+  puts $file [format $row clock net layer "from x" "from y" "to x" "to y" length width "rule w" "rule s" spacing]
+  set number 0
+  set totals {}
+  foreach wire $trunk_wires {
+    lassign $wire net layer x0 y0 x1 y1
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set ends [list $x0 [expr {($y0 + $y1) / 2}] $x1 [expr {($y0 + $y1) / 2}]]
+    } else {
+      set ends [list [expr {($x0 + $x1) / 2}] $y0 [expr {($x0 + $x1) / 2}] $y1]
+    }
+    set rule_width -
+    set rule_spacing -
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule [$tech findLayer $layer]]] ne "NULL"} {
+      if {[$layer_rule getWidth]} { set rule_width [um [$layer_rule getWidth]] }
+      if {[$layer_rule getSpacing]} { set rule_spacing [um [$layer_rule getSpacing]] }
+    }
+    set space [expr {[dict exists $nearest $number] ? [dict get $nearest $number] : $report_reach}]
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    puts $file [format $row clk [$net getName] $layer {*}[lmap value $ends { um $value }] [um $length] \
+      [um [expr {min($x1 - $x0, $y1 - $y0)}]] $rule_width $rule_spacing [spacing_text $space]]
+    foreach key [list $layer all] {
+      if {![dict exists $totals $key]} { dict set totals $key [list 0 0 $report_reach] }
+      lassign [dict get $totals $key] count sum closest
+      dict set totals $key [list [incr count] [expr {$sum + $length}] [expr {min($closest, $space)}]]
+    }
+    incr number
+  }
+
+  # totals of the clock
+  puts $file ""
+  set row "%-6s %-7s %8s %10s %8s"
+  puts $file [format $row clock layer segments length spacing]
+  foreach key [concat [lsort [lsearch -all -inline -not [dict keys $totals] all]] all] {
+    lassign [dict get $totals $key] count sum closest
+    puts $file [format $row clk $key $count [format %.1f [expr {$sum / $dbu}]] [spacing_text $closest]]
+  }
+  puts $file ""
+  puts $file [expr {[llength $failures] ? "check failed: [llength $failures] faults" : "check passed"}]
+  close $file
+  puts "trunk report: [llength $trunk_wires] segments in $report"
+}
 
 # report
 if {[llength $failures]} {

@@ -29,6 +29,7 @@ proc is_tree_cell {inst} {
 # A trunk runs from the clock port through the tree's buffers and inverters to the first clock gates
 # and the slices' clock pins. For tck it is the net from the port to the first tree buffer.
 set trunk_nets {}
+set trunk_clock {}
 foreach clock $clocks {
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -38,6 +39,7 @@ foreach clock $clocks {
   set root [$port getNet]
   if {$clock eq "tck"} {
     lappend trunk_nets $root
+    dict set trunk_clock [$root getName] $clock
     puts "$clock: 1 trunk net"
     continue
   }
@@ -69,6 +71,7 @@ foreach clock $clocks {
   foreach net [lsort -unique $ends] {
     while {$net ne "" && $net ni $trunk_nets} {
       lappend trunk_nets $net
+      dict set trunk_clock [$net getName] $clock
       incr count
       set net [dict get $parent [$net getName]]
     }
@@ -119,6 +122,27 @@ proc add_shape {layer owner box} {
     }
   }
 }
+
+# The report also measures to vias, which the check leaves out, so they go into a table of their own.
+set report [expr {[info exists ::env(TRUNK_REPORT)] ? $::env(TRUNK_REPORT) : ""}]
+set via_shapes {}
+proc add_via {owner via x y} {
+  global bucket via_shapes rule_layers
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $rule_layers} continue
+    set x_low [expr {[$box xMin] + $x}]
+    set y_low [expr {[$box yMin] + $y}]
+    set x_high [expr {[$box xMax] + $x}]
+    set y_high [expr {[$box yMax] + $y}]
+    for {set i [expr {$x_low / $bucket}]} {$i <= $x_high / $bucket} {incr i} {
+      for {set j [expr {$y_low / $bucket}]} {$j <= $y_high / $bucket} {incr j} {
+        dict lappend via_shapes "[$layer getName],$i,$j" [list $owner [list $x_low $y_low $x_high $y_high]]
+      }
+    }
+  }
+}
+
 set trunk_names [lmap net $trunk_nets { $net getName }]
 set segments {}
 foreach net [$block getNets] {
@@ -126,7 +150,14 @@ foreach net [$block getNets] {
   set is_trunk [expr {$owner in $trunk_names}]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} continue
+      if {[$wire isVia]} {
+        if {$report ne ""} {
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} { set via [$wire getBlockVia] }
+          add_via $owner $via {*}[$wire getViaXY]
+        }
+        continue
+      }
       set name [[$wire getTechLayer] getName]
       if {$name ni $rule_layers} continue
       add_shape $name $owner [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
@@ -138,7 +169,14 @@ foreach net [$block getNets] {
   $iterator begin $wire
   set shape [odb::dbShape]
   while {[$iterator next $shape]} {
-    if {[$shape isVia]} continue
+    if {[$shape isVia]} {
+      if {$report ne ""} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        add_via $owner $via {*}[$shape getViaXY]
+      }
+      continue
+    }
     set layer [$shape getTechLayer]
     set name [$layer getName]
     set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -203,6 +241,91 @@ foreach segment $segments {
       }
     }
   }
+}
+
+# write the trunk report
+# Each segment is compared with every wire, via and obstruction in the buckets within 20 um of it.
+proc spacing_text {value} {
+  if {$value eq ""} { return - }
+  if {$value < $::report_reach} { return [um $value] }
+  return ">20"
+}
+set report_reach [expr {round(20.0 * $dbu)}]
+if {$report ne ""} {
+  set file [open $report w]
+  puts $file "Clock trunks of $::env(CHECK_DEF), from $clocks to the first clock gates and the slices' clock pins"
+  puts $file "Coordinates, lengths, widths and spacings are in um. Spacing is the edge distance to the nearest wire, via or"
+  puts $file "obstruction of another net or cell on the same layer, and '>20' means none within 20 um. It is measured on"
+  puts $file "[join $rule_layers {, }] only. A piece that enters a slice's clock pin touches the slice's obstruction"
+  puts $file "beside the pin and reads 0. A rule value of '-' means that the net's rule gives none for the layer."
+  puts $file ""
+  set row "%-5s %-26s %-7s %10s %10s %10s %10s %9s %7s %6s %6s %8s"
+  puts $file [format $row clock net layer "from x" "from y" "to x" "to y" length width "rule w" "rule s" spacing]
+  set totals {}
+  foreach segment $segments {
+    lassign $segment owner name box
+    lassign $box x_low y_low x_high y_high
+    if {$x_high - $x_low >= $y_high - $y_low} {
+      set ends [list $x_low [expr {($y_low + $y_high) / 2}] $x_high [expr {($y_low + $y_high) / 2}]]
+    } else {
+      set ends [list [expr {($x_low + $x_high) / 2}] $y_low [expr {($x_low + $x_high) / 2}] $y_high]
+    }
+    set rule_width -
+    set rule_spacing -
+    set rule [[$block findNet $owner] getNonDefaultRule]
+    if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule [$tech findLayer $name]]] ne "NULL"} {
+      if {[$layer_rule getWidth]} { set rule_width [um [$layer_rule getWidth]] }
+      if {[$layer_rule getSpacing]} { set rule_spacing [um [$layer_rule getSpacing]] }
+    }
+
+    # nearest shape of another owner
+    set closest ""
+    if {$name in $rule_layers} {
+      set closest $report_reach
+      for {set x [expr {($x_low - $report_reach) / $bucket}]} {$x <= ($x_high + $report_reach) / $bucket} {incr x} {
+        for {set y [expr {($y_low - $report_reach) / $bucket}]} {$y <= ($y_high + $report_reach) / $bucket} {incr y} {
+          foreach table [list $shapes $via_shapes] {
+            if {![dict exists $table "$name,$x,$y"]} continue
+            foreach other [dict get $table "$name,$x,$y"] {
+              lassign $other other_owner other_box
+              if {$other_owner eq $owner} continue
+              lassign $other_box other_x_low other_y_low other_x_high other_y_high
+              set gap_x [expr {max(0, $other_x_low - $x_high, $x_low - $other_x_high)}]
+              set gap_y [expr {max(0, $other_y_low - $y_high, $y_low - $other_y_high)}]
+              set closest [expr {min($closest, hypot($gap_x, $gap_y))}]
+            }
+          }
+        }
+      }
+    }
+
+    set clock [dict get $trunk_clock $owner]
+    set run [expr {max($x_high - $x_low, $y_high - $y_low)}]
+    puts $file [format $row $clock $owner $name {*}[lmap value $ends { um $value }] [um $run] \
+      [um [expr {min($x_high - $x_low, $y_high - $y_low)}]] $rule_width $rule_spacing [spacing_text $closest]]
+    foreach key [list "$clock $name" "$clock all"] {
+      if {![dict exists $totals $key]} { dict set totals $key [list 0 0 ""] }
+      lassign [dict get $totals $key] count sum nearest
+      if {$closest ne "" && ($nearest eq "" || $closest < $nearest)} { set nearest $closest }
+      dict set totals $key [list [incr count] [expr {$sum + $run}] $nearest]
+    }
+  }
+
+  # totals of each clock
+  puts $file ""
+  set row "%-5s %-7s %8s %10s %8s"
+  puts $file [format $row clock layer segments length spacing]
+  foreach clock $clocks {
+    set keys [lsort [lsearch -all -inline -glob [dict keys $totals] "$clock *"]]
+    foreach key [concat [lsearch -all -inline -not $keys "$clock all"] [lsearch -all -inline $keys "$clock all"]] {
+      lassign [dict get $totals $key] count sum nearest
+      puts $file [format $row {*}$key $count [format %.1f [expr {$sum / $dbu}]] [spacing_text $nearest]]
+    }
+  }
+  puts $file ""
+  puts $file [expr {[llength $failures] ? "check failed: [llength $failures] failures" : "check passed"}]
+  close $file
+  puts "trunk report: [llength $segments] segments in $report"
 }
 
 # report

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import heapq
 import math
 import os
 import re
@@ -456,13 +457,14 @@ def match_via(places, xa, ya, xb, yb):
     return best
 
 
-def check_net(net, csv_path, wires, places, layers, derate, failures):
+def check_net(net, csv_path, wires, places, layers, derate, failures, worst_count=0):
     wire_grids = {layer: Grid(items) for layer, items in wires.items()}
     via_grids = {pair: Grid([((x - ext[0], y - ext[1], x + ext[0], y + ext[1]), (x, y, cuts, cut, name, ext))
                               for x, y, cuts, cut, name, ext in items])
                  for pair, items in places.items()}
 
     worst = {}
+    pieces = []
     counts = defaultdict(int)
     unmatched = []
     unread = []
@@ -499,7 +501,8 @@ def check_net(net, csv_path, wires, places, layers, derate, failures):
                 width, shape, _ = found
                 key = layer_a
                 density = current * 1e3 / width
-                place = f"({xa:.2f}, {ya:.2f}) to ({xb:.2f}, {yb:.2f}), {shape} {width:.3f} um wide"
+                location = f"({xa:.2f}, {ya:.2f}) to ({xb:.2f}, {yb:.2f})"
+                kind = f"{shape} {width:.3f} um wide"
             else:
                 pair = tuple(sorted((layer_a, layer_b), key=lambda name: layers[name]["order"]))
                 found = match_via(via_grids.get(pair, Grid([])), xa, ya, xb, yb)
@@ -508,7 +511,8 @@ def check_net(net, csv_path, wires, places, layers, derate, failures):
                     continue
                 cuts, key, name, x, y = found
                 density = current * 1e3 / cuts
-                place = f"({x:.2f}, {y:.2f}), {name}, {cuts} cuts"
+                location = f"({x:.2f}, {y:.2f})"
+                kind = f"{name}, {cuts} cuts"
             limit = layers[key]["limit"]
             if limit is None:
                 failures.append(f"{net}: layer {key} has no DCCURRENTDENSITY in the technology LEF")
@@ -516,7 +520,9 @@ def check_net(net, csv_path, wires, places, layers, derate, failures):
             percent = 100.0 * density / (derate * limit)
             counts[key] += 1
             if key not in worst or percent > worst[key][0]:
-                worst[key] = (percent, density, current, place)
+                worst[key] = (percent, density, current, f"{location}, {kind}")
+            if worst_count:
+                pieces.append((percent, key, density, current, location, kind))
     if rows == 0:
         raise CheckError(f"{csv_path}: no segments")
     for text in unread[:10]:
@@ -527,7 +533,7 @@ def check_net(net, csv_path, wires, places, layers, derate, failures):
         failures.append(f"{net}: no drawn shape under {text}")
     if len(unmatched) > 10:
         failures.append(f"{net}: {len(unmatched) - 10} more segments without a drawn shape")
-    return rows, counts, worst, len(unmatched)
+    return rows, counts, worst, len(unmatched), heapq.nlargest(worst_count, pieces, key=lambda piece: piece[0])
 
 
 def main():
@@ -538,11 +544,14 @@ def main():
     parser.add_argument("--current", action="append", required=True, metavar="NET=CSV")
     parser.add_argument("--derate", type=float, default=0.6)
     parser.add_argument("--limit-pct", type=float, default=70.0)
+    parser.add_argument("--worst", type=int, default=0, metavar="N", help="list the N worst pieces of each net")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if arguments.worst < 0:
+        parser.error("--worst must be 0 or more")
 
-    if not os.path.normpath(arguments.report).startswith(os.path.join("build", "checks") + os.sep):
-        print("current_density: the report must lie under build/checks", file=sys.stderr)
+    if not os.path.normpath(arguments.report).startswith("build" + os.sep):
+        print("current_density: the report must lie under build", file=sys.stderr)
         return 2
 
     failures = []
@@ -591,7 +600,8 @@ def main():
             progress(f"{net}: matching {path}")
             wires, places = net_shapes(nets[net], scale, layers, vias, lef_vias, macros, components,
                                        arguments.def_file)
-            rows, counts, worst, unmatched = check_net(net, path, wires, places, layers, arguments.derate, failures)
+            rows, counts, worst, unmatched, worst_pieces = check_net(net, path, wires, places, layers, arguments.derate,
+                                                                    failures, arguments.worst)
             lines.append(f"{net}: {rows} segments from {path}, {unmatched} without a drawn shape")
             lines.append(f"  {'layer':<10} {'pieces':>7} {'worst %':>8} {'density':>16} {'current mA':>11}  place")
             for layer in sorted(worst, key=lambda name: layers[name]["order"]):
@@ -602,6 +612,17 @@ def main():
                 if percent > arguments.limit_pct:
                     failures.append(f"{net}: {layer} at {percent:.2f}% of the derated limit, {place}")
             lines.append("")
+
+            # worst pieces over all layers
+            if worst_pieces:
+                lines.append(f"{net}: {len(worst_pieces)} worst pieces over all layers")
+                lines.append(f"  {'layer':<10} {'% of limit':>10} {'density':>16} {'current mA':>11}  "
+                             f"{'place':<34} shape")
+                for percent, layer, density, current, location, kind in worst_pieces:
+                    unit = "mA/um" if layers[layer]["type"] == "ROUTING" else "mA/cut"
+                    lines.append(f"  {layer:<10} {percent:>9.2f}% {density:>9.5f} {unit:<6} {current * 1e3:>11.5f}  "
+                                 f"{location:<34} {kind}")
+                lines.append("")
             straps[net] = sorted({round(min(rect[2] - rect[0], rect[3] - rect[1]), 3)
                                   for rect, shape in wires.get("TopMetal1", []) if shape == "STRIPE"})
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:

@@ -287,3 +287,89 @@ unit-sizes:
 	  constraints/$(level)/func.sdc $(UNIT_SIZES_OUT)/$(level) "$(BLACKBOXES_$(level))" build/flow/$(level)/synth/$(level).v \
 	  "$(UNITS_$(level))" $(UNIT_SIZES_LIMIT_PCT) 2>&1 | tee $(UNIT_SIZES_OUT)/$(level)/synth.log | grep -E '^(units|ERROR)' &&) true
 	cat $(foreach level,$(LEVELS),$(UNIT_SIZES_OUT)/$(level)/units.txt)
+
+# Static IR drop
+
+.PHONY: ir-report ir-report-bad
+
+IR_OUT := $(CHECKS_OUT)/ir
+IR_BAD := $(CHECKS_OUT)/ir_bad
+IR_RUN_pid_slice ?= build/signoff/pid_slice
+IR_RUN_pid_top ?= build/signoff/pid_top
+IR_NOMINAL := 1.2
+IR_SCALE := 1.25
+
+# Each level's share of the drop at the workload's power. The two add to 1.6%, which is the 2% limit at
+# 1.25 times that power.
+IR_SHARE_pid_slice := 0.6
+IR_SHARE_pid_top := 1.0
+ir_rails = --voltage VDD=$(IR_RUN_$(1))/ir/VDD.voltage.csv --voltage VSS=$(IR_RUN_$(1))/ir/VSS.voltage.csv
+ir_limits = --level $(1) --nominal $(IR_NOMINAL) --share-pct $(IR_SHARE_$(1)) --scale $(IR_SCALE)
+
+# worst static drop of each rail of both levels, from their sign-off runs, against the level's share
+ir-report:
+	status=0; \
+	$(foreach level,pid_slice pid_top,python3 scripts/ir_report.py $(call ir_limits,$(level)) $(call ir_rails,$(level)) \
+	  --report $(IR_OUT)/$(level).txt || status=1;) \
+	exit $$status
+
+# The report must fail on a share of 0.01%, on one line of the slice's VDD file damaged, on an empty file,
+# on a file without its Voltage column and on a missing file.
+ir-report-bad:
+	rm -rf $(IR_BAD)
+	mkdir -p $(IR_BAD)
+	sed '1000 s/,\([0-9.]*\)$$/,\1.5/' $(IR_RUN_pid_slice)/ir/VDD.voltage.csv > $(IR_BAD)/VDD_damaged.csv
+	test $$(diff $(IR_RUN_pid_slice)/ir/VDD.voltage.csv $(IR_BAD)/VDD_damaged.csv | grep -c '^>') -eq 1
+	cut -d, -f1-5 $(IR_RUN_pid_slice)/ir/VDD.voltage.csv > $(IR_BAD)/VDD_no_voltage.csv
+	: > $(IR_BAD)/VDD_empty.csv
+	set -e; for case in share damaged empty column missing; do \
+	  share=$(IR_SHARE_pid_slice); rails="--voltage VDD=$(IR_RUN_pid_slice)/ir/VDD.voltage.csv"; \
+	  case $$case in \
+	    share) share=0.01; expected="VDD: worst drop .* over the share of 0.01%" ;; \
+	    damaged) rails="--voltage VDD=$(IR_BAD)/VDD_damaged.csv"; expected="line 1000 of .* is not read" ;; \
+	    empty) rails="--voltage VDD=$(IR_BAD)/VDD_empty.csv"; expected="VDD_empty.csv is empty" ;; \
+	    column) rails="--voltage VDD=$(IR_BAD)/VDD_no_voltage.csv"; expected="has no column Voltage" ;; \
+	    missing) rails="$$rails --voltage VSS=$(IR_BAD)/VSS.voltage.csv"; expected="VSS.voltage.csv is missing" ;; \
+	  esac; \
+	  if python3 scripts/ir_report.py --level pid_slice --nominal $(IR_NOMINAL) --share-pct $$share --scale $(IR_SCALE) \
+	      $$rails --report $(IR_BAD)/$$case.txt > $(IR_BAD)/$$case.log 2>&1; then \
+	    cat $(IR_BAD)/$$case.log; echo "ir-report passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL: .*$$expected" $(IR_BAD)/$$case.log; \
+	done
+	@echo "ir-report rejected a 0.01% share, a damaged line, an empty file, a missing column and a missing file, as it must"
+
+# Supply tap access
+
+.PHONY: tap-access tap-access-bad
+
+TAP_ACCESS_GDS ?= build/flow/pid_top/final/pid_top.gds
+TAP_ACCESS_BAD := $(CHECKS_OUT)/tap_access_bad
+TAP_ACCESS_RUN = $(FILL_PYTHON) scripts/check_tap_access.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# free room on the top metals from each supply tap of the filled top to the die edge
+tap-access:
+	$(TAP_ACCESS_RUN) --gds $(TAP_ACCESS_GDS) --report $(CHECKS_OUT)/tap_access.txt
+
+# The check must fail with a TopMetal2 box drawn across the corridor of the north VDD tap at x 1100,
+# on a cut GDS and on a missing one.
+tap-access-bad:
+	rm -rf $(TAP_ACCESS_BAD)
+	mkdir -p $(TAP_ACCESS_BAD)
+	$(FILL_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(134, 0)).insert(db.DBox(1080, 3488, 1120, 3493)); layout.write(sys.argv[2])' \
+	  $(TAP_ACCESS_GDS) $(TAP_ACCESS_BAD)/box.gds
+	head -c 3000 $(TAP_ACCESS_GDS) > $(TAP_ACCESS_BAD)/cut.gds
+	set -e; for case in box cut missing; do \
+	  case $$case in \
+	    box) expected="VDD north tap at x 1085.00-1115.00: .* TopMetal2 drawn at (1080.00, 3488.00)" ;; \
+	    cut) expected="cut.gds is unreadable" ;; \
+	    missing) expected="missing.gds is missing" ;; \
+	  esac; \
+	  if $(TAP_ACCESS_RUN) --gds $(TAP_ACCESS_BAD)/$$case.gds --report $(TAP_ACCESS_BAD)/$$case.txt \
+	      > $(TAP_ACCESS_BAD)/$$case.log 2>&1; then \
+	    cat $(TAP_ACCESS_BAD)/$$case.log; echo "tap-access passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL: $$expected" $(TAP_ACCESS_BAD)/$$case.log; \
+	done
+	@echo "tap-access rejected a TopMetal2 box in a tap's corridor, a cut GDS and a missing one, as it must"
