@@ -636,3 +636,134 @@ check-clock-trunks-top-bad:
 	grep "FAIL: clk has no non-default rule" $(TOP_OUT)/bad/trunk.log
 	@echo "check-clock-trunks-top rejected a clk trunk without its rule, as it must"
 
+# ---------------------------------------------------------------------------
+# hand-off of both levels, from the routed databases and sign-off runs of make signoff
+# ---------------------------------------------------------------------------
+
+.PHONY: handoff handoff-views handoff-reports handoff-sdc-bad
+
+HANDOFF_DIR := build/handoff
+HANDOFF_LEVELS := pid_slice pid_top
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_JOBS := 4
+corner_name_slow := slow_1p08V_125C
+corner_name_typ := typ_1p20V_25C
+corner_name_fast := fast_1p32V_m40C
+macro_corner_slow := slow_1p08V_125C
+macro_corner_typ := typ_1p20V_25C
+macro_corner_fast := fast_1p32V_m55C
+HANDOFF_MACROS_pid_slice := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+HANDOFF_MACROS_pid_top := RM_IHPSG13_1P_512x32_c2_bm_bist
+HANDOFF_BLOCKS_pid_slice :=
+HANDOFF_BLOCKS_pid_top := build/flow/pid_slice/views/pid_slice
+HANDOFF_LEF_pid_slice := build/flow/pid_slice/views/pid_slice.lef
+HANDOFF_LEF_pid_top := build/flow/pid_top/views/pid_top.lef
+
+# Libraries of a level at a corner: the standard cells that sign-off reads, the kit's macros and the
+# slice's view. Arguments: level, corner.
+handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner_name_$(2)).lib \
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(KIT)/sg13g2_sram/lib/$(macro)_$(macro_corner_$(2)).lib) \
+  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block)_$(2).lib)
+handoff_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(KIT)/sg13g2_sram/lef/$(macro).lef) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block).lef)
+
+# Nothing here is committed: each call starts from an empty folder.
+handoff:
+	for level in $(HANDOFF_LEVELS); do \
+	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); sys.exit(report["verdict"] != "PASS")' \
+	    build/signoff/$$level/report.json || { echo "handoff: build/signoff/$$level has no SIGNOFF PASS"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/work)
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-views handoff-reports THREADS=2 TOP_THREADS=2
+	for level in $(HANDOFF_LEVELS); do \
+	  cat $(HANDOFF_DIR)/$$level/work/*.check > $(HANDOFF_DIR)/$$level/$${level}_sdc_check.txt; \
+	  rm -rf $(HANDOFF_DIR)/$$level/work; \
+	  (cd $(HANDOFF_DIR)/$$level && sha256sum $$(ls | grep -v '^contents.txt$$') > contents.txt); \
+	done
+	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS))
+	$(MAKE) handoff-sdc-bad
+
+# The read-back must fail on a copy of the slice's func SDC at the slow corner with the clock 0.1 ns
+# shorter, which costs every setup path 0.1 ns.
+HANDOFF_BAD := build/handoff_bad
+
+handoff-sdc-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/^create_clock -name clk -period 8.510000 /create_clock -name clk -period 8.410000 /' \
+	  $(HANDOFF_DIR)/pid_slice/pid_slice_func_slow.sdc > $(HANDOFF_BAD)/pid_slice_func_slow.sdc
+	test $$(diff $(HANDOFF_DIR)/pid_slice/pid_slice_func_slow.sdc $(HANDOFF_BAD)/pid_slice_func_slow.sdc | grep -c '^>') -eq 1
+	if SDC_LEVEL=pid_slice SDC_MODE=func SDC_CORNER=slow SDC_CORNER_NAME=$(corner_name_slow) SDC_FILE=$(HANDOFF_BAD)/pid_slice_func_slow.sdc \
+	  SDC_LIBS="$(call handoff_libs,pid_slice,slow)" SDC_NETLIST=build/flow/pid_slice/final/pid_slice.v \
+	  SDC_SPEF=build/signoff/pid_slice/parasitics/$(corner_name_slow).spef SDC_REPORT=build/signoff/pid_slice/report.json \
+	  sta -no_init -no_splash -threads 2 -exit scripts/standalone_sdc_check.tcl > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "the SDC read-back passed a clock 0.1 ns short"; exit 1; \
+	fi
+	grep "^sdc_check: pid_slice func slow setup .* FAIL$$" $(HANDOFF_BAD)/check.log
+	@echo "the SDC read-back rejected a clock 0.1 ns short, as it must"
+
+# Standalone SDC of a level, mode and corner, read back alone against the sign-off run's slacks.
+# Arguments: level, mode, corner.
+define HANDOFF_SDC
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc:
+	for pass in reference numbers; do \
+	  SDC_PASS=$$$$pass SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_OUT=$$@ SDC_LEFS="$(call handoff_lefs,$(1))" \
+	    SDC_LIBS="$(call handoff_libs,$(1),$(3))" SDC_DEF=build/flow/$(1)/final/$(1).def \
+	    SDC_SPEF=build/signoff/$(1)/parasitics/$(corner_name_$(3)).spef \
+	    openroad -no_init -threads 2 -exit scripts/standalone_sdc.tcl >> $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc.log; exit 1; }; \
+	done
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_CORNER_NAME=$(corner_name_$(3)) SDC_FILE=$$@ \
+	  SDC_LIBS="$(call handoff_libs,$(1),$(3))" SDC_NETLIST=build/flow/$(1)/final/$(1).v \
+	  SDC_SPEF=build/signoff/$(1)/parasitics/$(corner_name_$(3)).spef SDC_REPORT=build/signoff/$(1)/report.json \
+	  sta -no_init -no_splash -threads 2 -exit scripts/standalone_sdc_check.tcl > $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check.log 2>&1; \
+	  status=$$$$?; grep "^sdc_check:" $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check.log | tee $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check; \
+	  [ $$$$status -eq 0 ] && [ $$$$(wc -l < $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check) -eq 2 ] \
+	  || { tail -30 $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check.log; exit 1; }
+
+# Its timing view, in a session of its own, from the SDC without its driving cells.
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+	grep -v '^set_driving_cell ' $$< > $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc
+	VIEW_LEVEL=$(1) VIEW_NAME=$(1)_$(2)_$(3) VIEW_LIBS="$(call handoff_libs,$(1),$(3))" VIEW_ODB=build/flow/$(1)/final/$(1).odb \
+	  VIEW_SPEF=build/signoff/$(1)/parasitics/$(corner_name_$(3)).spef VIEW_SDC=$(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc \
+	  VIEW_OUT=$$@ $(PNR_TOOL) -no_init -threads 2 -exit scripts/handoff_liberty.tcl \
+	  > $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).lib.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).lib.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call HANDOFF_SDC,$(level),$(mode),$(corner))))))
+
+# reports of both levels: static drop, supply current density and clock trunks
+# TRUNK_REPORT is set for the good runs of the trunk checks alone, so no other call writes over the report.
+handoff-reports:
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/ir_report.py $(call ir_limits,$(level)) $(call ir_rails,$(level)) \
+	  --report $(HANDOFF_DIR)/$(level)/$(level)_ir.txt > $(HANDOFF_DIR)/$(level)/work/ir.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/$(level)/work/ir.log; exit 1; };)
+	python3 scripts/check_current_density.py $(CURRENT_DENSITY_VIEWS) --worst 10 \
+	  --current VDD=$(CURRENT_DENSITY_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_RUN)/ir/VSS.current.csv \
+	  --report $(HANDOFF_DIR)/pid_slice/pid_slice_current_density.txt > $(HANDOFF_DIR)/pid_slice/work/current_density.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/pid_slice/work/current_density.log; exit 1; }
+	python3 scripts/check_current_density.py $(CURRENT_DENSITY_TOP_VIEWS) --worst 10 \
+	  --current VDD=$(CURRENT_DENSITY_TOP_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_TOP_RUN)/ir/VSS.current.csv \
+	  --report $(HANDOFF_DIR)/pid_top/pid_top_current_density.txt > $(HANDOFF_DIR)/pid_top/work/current_density.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/pid_top/work/current_density.log; exit 1; }
+	TRUNK_REPORT=$(HANDOFF_DIR)/pid_slice/pid_slice_clock_trunks.txt CHECK_ODB=build/flow/pid_slice/final/pid_slice.odb \
+	  $(PNR_RUN) scripts/check_clock_trunks.tcl > $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log; exit 1; }
+	TRUNK_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_clock_trunks.txt CHECK_DEF=$(TOP_OUT)/final/pid_top.def CHECK_LEFS="$(TOP_LEFS)" \
+	  TRUNK_CLOCKS="$(CLOCKS_pid_top)" $(TOP_PNR_RUN) scripts/check_clock_trunks_top.tcl > $(HANDOFF_DIR)/pid_top/work/clock_trunks.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/pid_top/work/clock_trunks.log; exit 1; }
+
+# layout, netlist, pin order and parasitics of a level
+define HANDOFF_FILES
+$(HANDOFF_DIR)/$(1)/$(1).gds:
+	cp build/flow/$(1)/final/$(1).gds build/flow/$(1)/final/$(1).v $(HANDOFF_DIR)/$(1)/
+	cp $(HANDOFF_LEF_$(1)) $(HANDOFF_DIR)/$(1)/$(1).lef
+	cp flow/$(1)/pin_order.txt $(HANDOFF_DIR)/$(1)/$(1)_pin_order.txt
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/signoff/$(1)/parasitics/$(corner_name_$(corner)).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef && ) true
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_FILES,$(level))))
+
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).gds \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
