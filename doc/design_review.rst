@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan alone. Each row below
 is a fault that was shown with a concrete failing case, the change made, and the
-bench run or layout run that covers it. Bench runs are named by their plusargs
-(``test=NAME``) in the slice bench (``pid_slice_tb``) and the top bench
-(``pid_top_tb``).
+bench run, layout run or CI target that covers it. Bench runs are named by their
+plusargs (``test=NAME``) in the slice bench (``pid_slice_tb``) and the top bench
+(``pid_top_tb``), and layout and sign-off runs by their names in *Runs*. Where
+no run covers a case or part of it, the row says so and gives the reason.
 
 First review
 ------------
@@ -29,7 +30,9 @@ First review
        (``ensemble_wait``, ``ensemble_start``); a 2-bit ensemble number on the
        results selects the reorder buffer; a mismatch sets
        ENSEMBLE_ERROR.
-     - top ``test=disable``, ``test=offset``
+     - top ``test=enable`` and ``test=offset``, which check the line order
+       and ensemble number of every result. No run makes the numbers
+       disagree, so ENSEMBLE_ERROR is only seen to stay clear.
    * - O2
      - Configuration meets the lanes' coefficient fetch on the single-port
        ``u_coef``: a read stretches or starves a gate, and a late write changes
@@ -44,28 +47,38 @@ First review
      - medium
      - ``cycles_per_gate`` is the interval between successive ``tlast`` of one
        line divided by 128.
-     - top ``test=workload``
+     - slice and top ``test=workload``, which print ``cycles_per_gate``
+       (32), and the goal check of runs ``r18`` and ``t21``, which holds
+       ``cycles_per_gate * lanes`` to at most 64
    * - O4
      - A bench with ``iq_valid`` held high hides the ping-pong margin; releasing
        a bank at the last result costs about 40 cycles an ensemble.
      - medium
      - Release each bank right after the slow-time read of gate 127; pace the
        workload at exactly the gate rate.
-     - slice and top ``test=workload`` (paced), ``test=burst``
+     - slice and top ``test=workload``, paced at the gate rate, and
+       ``test=burst`` with ``iq_valid`` held high
    * - O5
      - A valid/ready result port with a registered ready takes a result twice.
      - medium
-     - Push with stop: ``res_valid`` alone marks a transfer; the top lowers
-       ``res_ready`` while two skid entries remain.
-     - slice ``test=stalls``, top ``test=stalls``
+     - Push with stop. ``res_valid`` alone marks a transfer, and the top
+       lowers the registered ``res_ready`` once its four-entry skid buffer has
+       room for only the two results that the round trip can still bring.
+     - slice ``test=stalls`` (random stops on ``res_ready``) and top
+       ``test=stalls`` (random stops on ``m_axis_tready``), which check every
+       result in order
    * - E1
      - Test mode passed through scanned synchronizer flops on which the reset
        bypass also depended, so shifting could drop the bypass and clear the
        chains, and formed a loop.
      - high
-     - Test mode comes from the TAP's SCAN_SETUP update register, which is not
-       scanned and crosses as a static signal.
-     - scan shift simulation of every chain; sign-off crossings and structure
+     - Test mode comes from the TAP's SCAN_SETUP update register, which is
+       kept out of the chains and crosses as a static signal. Case analysis
+       sits on its output.
+     - scan shift of all ten chains on the final netlists of runs ``t21`` and
+       ``t23``, with the reset synchronizers held at 0 and then at 1 (it
+       fails with test mode left off, as it must), and the structure check
+       (combinational loops) and crossings check of run ``t21``
    * - E2
      - After ``rst_n`` one line locks onto another ensemble than the rest.
      - high
@@ -78,8 +91,14 @@ First review
      - The wrapper forces the enables low in test mode and in reset, macro
        clocks stop in test mode, the controller leaves a guard cycle, and BIST
        starts only while the block is idle.
-     - assertion in every SRAM wrapper, in every run; top ``test=tap`` and
-       ``test=mbist_fault``
+     - The guard assertion in every SRAM wrapper checks every RTL run of
+       both benches and, with the slices from RTL, the top's gate-level runs
+       in ``t21``. Top ``test=tap`` (MBIST refused while enabled), top
+       ``test=mbist_fault`` and slice ``test=mbist`` change ``A_BIST_EN``.
+       The shift case is not covered, because the scan shift runs on
+       netlists, which carry no assertion, and no RTL run clocks the block in
+       test mode. The stopped macro clock shows at no port (record *Mutants
+       of the slice bench*).
    * - E4
      - A core reset was invisible from the APB side: an access waits forever
        and the enable stays set over cleared thresholds.
@@ -100,14 +119,49 @@ First review
      - The first outline did not hold 56% once scan, tree and repair were
        counted.
      - high
-     - The outline is sized from the scan-inserted area plus 18% growth, and
-       utilization is measured on the placed design.
-     - floorplan check in CI on every placement
+     - The first outline was sized from the scan-inserted area plus 18%
+       (1,640 x 880.74 um). The routed slice grew by only 4.0% and reached
+       52.7%, so the outline was sized again from the routed area, to
+       1,640 x 827.82 um. Utilization is measured on the placed design.
+     - ``make check-floorplan`` in CI on the placed slice (56% within 2
+       points, with the measured growth), and runs ``r07`` (52.7%) and
+       ``r08`` (56.1%)
    * - B2
      - The top's ``pclk`` chain was budgeted on ``clk``.
      - medium
-     - Each scan port is budgeted on its own chain's clock.
-     - ``signoff run --early`` and the timing run in ``shift``
+     - Each scan port is budgeted on its own chain's clock (``scan_in[9]``
+       and ``scan_out[9]`` on ``pclk``).
+     - the ``shift`` timing and the constrained and crossings checks of run
+       ``t21``. The sign-off command's early check runs in CI (``make
+       early``) and is not a recorded run.
+
+The first review also recorded two concerns without a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Concern
+     - Detail
+     - Design
+     - Covered by
+   * - Macro input hold
+     - The macros' input hold reaches about 1.2 ns (``A_DIN``) and 1.4 ns
+       (``A_ADDR``) at a large clock slew.
+     - Each macro's clock branches off the trunk ahead of the registers at
+       its pins (*Physical plan*, Memory timing budget), planned at about
+       0.5 ns; the routed slice clocks ``u_coef`` 0.15 ns ahead at the fast
+       corner (*Slice to GDS and sign-off*).
+     - hold at every corner in runs ``r18`` (+0.019 ns, ``u_coef``
+       ``A_DIN[0]``) and ``t21`` (+0.072 ns, ``u_reorder_a`` ``A_DIN[28]``)
+   * - Top drop share
+     - The static-drop shares were moved to 0.6% in the slice and 1.0% at the
+       top. The top's share holds only while its vertical feed is sized for
+       the full current.
+     - TopMetal1 straps over the slices share the vertical feed (*Physical
+       plan*, Power grid).
+     - drop analysis of runs ``t09`` (1.034%, failed), ``t12`` and ``t21``
+       (0.401% on VDD), and ``r08`` (0.022% in the slice)
 
 Second review
 -------------
@@ -128,8 +182,10 @@ Second review
      - high
      - ``rst_n`` leaves every memory's contents undefined, and the
        coefficients must be loaded again after it.
-     - slice and top reset runs reload a different filter set after the reset
-       and expect its results
+     - slice ``test=reset``, which loads filter set B after the reset and
+       expects its results. Top ``test=reset_core`` loads the same set A
+       again, so it shows only the reload. The memory models keep their
+       contents through ``rst_n``, so no run shows a damaged word.
    * - R2
      - With a registered ``iq_ready`` a line's first sample of the next
        ensemble has already transferred when ``rst_n`` comes, is lost, and the
@@ -218,8 +274,8 @@ Cases found in reading the first full pass (runs ``r13`` and ``t14``).
        bit is never the one that opens the barrier, and no test at the top's
        ports can show it. A barrier that ignores slice 1's wait fails the
        test.
-     - top ``test=late_line``; the top's mutants drawn again (record
-       *Mutants of the top bench*)
+     - top ``test=late_line`` and the mutants check of run ``t21`` (record
+       *Mutants of the slice bench*, section *Mutants of the top bench*)
    * - C3
      - The records give the worst slack of each level but no path, so the
        slice's fast-corner hold of +0.019 ns cannot be traced or judged.
@@ -227,5 +283,5 @@ Cases found in reading the first full pass (runs ``r13`` and ``t14``).
      - The five worst setup and hold endpoints of each level at its binding
        corner stand in its sign-off record as the sign-off report's lines,
        with where the slice's worst hold paths are and what sets them.
-     - runs ``r18`` and ``t21`` (records of the slice's and the top's
-       sign-off)
+     - runs ``r18`` and ``t21`` (records *Slice to GDS and sign-off* and
+       *Top to GDS and sign-off*)
