@@ -240,9 +240,9 @@ signoff:
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
-	  scan-shift-final reset-x ir-report
+	  scan-shift-final reset-x ir-report tap-access
 	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
-	  ir-report-bad
+	  ir-report-bad tap-access-bad
 
 # DRC of the routed top with the kit's extra rules, which the whole run leaves out (over an hour)
 drc-extra-top:
@@ -734,7 +734,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call HANDOFF_SDC,$(level),$(mode),$(corner))))))
 
-# reports of both levels: static drop, supply current density and clock trunks
+# reports of both levels: static drop, supply current density and clock trunks, and the top's supply tap access
 # TRUNK_REPORT is set for the good runs of the trunk checks alone, so no other call writes over the report.
 handoff-reports:
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/ir_report.py $(call ir_limits,$(level)) $(call ir_rails,$(level)) \
@@ -754,6 +754,8 @@ handoff-reports:
 	TRUNK_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_clock_trunks.txt CHECK_DEF=$(TOP_OUT)/final/pid_top.def CHECK_LEFS="$(TOP_LEFS)" \
 	  TRUNK_CLOCKS="$(CLOCKS_pid_top)" $(TOP_PNR_RUN) scripts/check_clock_trunks_top.tcl > $(HANDOFF_DIR)/pid_top/work/clock_trunks.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/pid_top/work/clock_trunks.log; exit 1; }
+	$(TAP_ACCESS_RUN) --gds $(TOP_OUT)/final/pid_top.gds --report $(HANDOFF_DIR)/pid_top/pid_top_tap_access.txt \
+	  > $(HANDOFF_DIR)/pid_top/work/tap_access.log 2>&1 || { cat $(HANDOFF_DIR)/pid_top/work/tap_access.log; exit 1; }
 
 # layout, netlist, pin order and parasitics of a level
 define HANDOFF_FILES

@@ -112,6 +112,14 @@ class Block:
         if level == "pid_top" and self.slices.count() != 4:
             sys.exit(f"fill: FAIL {self.slices.count()} slices found, expected 4")
 
+        # supply taps: the top cell's own TopMetal2 pin shapes
+        self.taps = []
+        index = self.layout.find_layer(TOPMETAL2, PIN)
+        if index is not None:
+            self.taps = [shape.bbox() for shape in self.top.shapes(index).each()]
+        if level == "pid_top" and not self.taps:
+            sys.exit("fill: FAIL no supply tap (TopMetal2 pin shape) in the top cell")
+
     def um(self, value):
         return int(round(value / self.dbu))
 
@@ -161,6 +169,19 @@ def place_tiles(block, room, width, height, space, origin):
     return tiles
 
 
+def tap_corridors(block, space):
+    """Each supply tap's band to the die edge on its side, grown by the fill spacing."""
+    die = block.die.bbox()
+    corridors = db.Region()
+    for tap in block.taps:
+        if tap.center().y > die.center().y:
+            band = db.Box(tap.left, tap.bottom, tap.right, die.top)
+        else:
+            band = db.Box(tap.left, die.bottom, tap.right, tap.top)
+        corridors.insert(band.enlarged(space, space))
+    return corridors
+
+
 def room_for(block, level, name):
     """Where a layer's fill may go: the die less its margins and keep-outs."""
     rule = LAYERS[name]
@@ -169,6 +190,9 @@ def room_for(block, level, name):
     room = block.die.sized(-block.um(TOP_EDGE_MARGIN if top_metal else EDGE_MARGIN))
     if top_metal:
         room -= block.all_srams.sized(block.um(rule["space"]))
+        # Keep top metal fill off the path from each tap to the die edge. The chip reaches an outer
+        # tap there on TopMetal2, and an inner one on TopMetal1 under the outer strap.
+        room -= tap_corridors(block, block.um(rule["space"]))
     else:
         room -= block.srams.sized(block.um(SRAM_MARGIN))
     if level == "pid_top" and not top_metal:

@@ -363,8 +363,8 @@ tap-access-bad:
 	set -e; for case in box cut missing; do \
 	  case $$case in \
 	    box) expected="VDD north tap at x 1085.00-1115.00: .* TopMetal2 drawn at (1080.00, 3488.00)" ;; \
-	    cut) expected="cut.gds is unreadable" ;; \
-	    missing) expected="missing.gds is missing" ;; \
+	    cut) expected=".*/cut.gds is unreadable" ;; \
+	    missing) expected=".*/missing.gds is missing" ;; \
 	  esac; \
 	  if $(TAP_ACCESS_RUN) --gds $(TAP_ACCESS_BAD)/$$case.gds --report $(TAP_ACCESS_BAD)/$$case.txt \
 	      > $(TAP_ACCESS_BAD)/$$case.log 2>&1; then \
