@@ -260,3 +260,53 @@ runs that decided something are linked from the last column.
      - 0
      - 202,883
      - :doc:`top_signoff`
+   * - r20
+     - ``pid_slice``
+     - layout from the pin order file (``make final``): placed and routed DEF byte-equal to ``r18``, GDS equal in content
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 349,827
+     - :doc:`release`
+   * - t24
+     - ``pid_top``
+     - layout from the pin order file (``make final-top``): DEFs equal to ``t21`` but for 148 pins now FIXED instead of PLACED, GDS equal in content
+     - -
+     - -
+     - -
+     - 978 over reserve at global route
+     - -
+     - 202,883
+     - :doc:`release`
+   * - r21
+     - ``pid_slice``
+     - release 1.0: ``make signoff`` in a clean checkout of ``3ef504b``, empty build folder, then ``signoff run --release`` and ``make handoff``: SIGNOFF PASS in both runs, layout equal to ``r18``
+     - +0.974
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 349,827
+     - :doc:`release`
+   * - t25
+     - ``pid_top``
+     - the top's part of release 1.0: SIGNOFF PASS in both runs, routing equal to ``t21``, fill kept out of the taps' corridors, own checks and their bad inputs pass, hand-off built
+     - +1.345
+     - 0
+     - +0.072
+     - 978 over reserve at global route
+     - 0
+     - 202,883
+     - :doc:`release`
+   * - t26
+     - ``pid_top``
+     - DRC of the ``t25`` GDS with the kit's extra rules (``make drc-extra-top``)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release`
