@@ -1,22 +1,787 @@
 Integration notes
 =================
 
-``pid_top`` is a hard macro for the receive chip. It takes the four lines of
-the beamformer on its west edge, sends results from its east edge, and has its
-APB3 port, test access port, scan ports, clocks and resets on its north edge.
-Supply enters on TopMetal2 at five taps a rail, three on the north edge and two
-on the south.
+``pid_top`` is a hard macro of 2,200 x 3,501.28 um for the receive chip. It
+contains the four hardened ``pid_slice`` blocks, the two reorder buffers and
+the top's own logic. The chip routes nothing over it but the wires to its
+supply taps. The beamformer's four lines enter on the west edge and results
+leave on the east edge. The APB3 port, the test access port, the scan ports,
+the clocks and the resets are on the north edge. Supply enters on TopMetal2 at
+five taps a rail, three on the north edge and two on the south.
+
+This page goes with release 1.0 (commit ``3ef504b``). Its figures come from
+the release runs, ``r21`` for ``pid_slice`` and ``t25`` for ``pid_top``
+(:doc:`Runs <../runs/runs>`, :doc:`Release 1.0 <../runs/release>`), and each
+table names the run that gave its figures. ``make handoff`` builds the files
+that this page names (section Hand-off).
+
+Placing the block
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 2,200 x 3,501.28 um (7,702,800 um2)
+   * - Origin
+     - south-west corner of the outline, (0, 0) in the LEF and in the GDS
+   * - Rows
+     - about 10 um inside every edge (core inset 10 um, snapped to the rows
+       and sites)
+   * - Orientations
+     - R0, MX, MY and R180
+   * - Placement grid
+     - 0.48 um in x and 0.42 um in y, offset by orientation as below
+
+The supply straps and taps are on TopMetal2, which runs horizontally. The pins
+are on the layers that cross their edge: Metal3 (horizontal) on the west and
+east edges, and Metal2 and Metal4 (vertical) on the north edge. A mirror keeps
+every one of these layers in its own direction, so R0, MX, MY and R180 are
+allowed. A turn of 90 degrees would lay the TopMetal2 straps and the pins
+against their layers' direction and take the pins off the tracks, so R90, R270,
+MXR90 and MYR90 are not allowed.
+
+Every pin is centred on a track of the block's grid, counted from its origin.
+The north pins sit at multiples of 0.48 um in x (the Metal2 and Metal4 pitch)
+and the west and east pins at multiples of 0.42 um in y (the Metal3 pitch).
+Place the origin so that these positions fall on your tracks. The outline is
+not a whole number of pitches (2,200 um is 4,583 pitches of 0.48 um and
+0.16 um more, and 3,501.28 um is 8,336 pitches of 0.42 um and 0.16 um more), so
+a mirrored axis moves the grid of the origin. With ``k`` any integer and both
+coordinates counted from the origin of your Metal2 to Metal4 tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - x of the origin (um)
+     - y of the origin (um)
+   * - R0
+     - 0.48 k
+     - 0.42 k
+   * - MX
+     - 0.48 k
+     - 0.42 k + 0.26
+   * - MY
+     - 0.48 k + 0.32
+     - 0.42 k
+   * - R180
+     - 0.48 k + 0.32
+     - 0.42 k + 0.26
+
+Pins
+----
+
+Every signal pin is 0.20 um wide along its edge and 0.72 um deep. The south
+edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - Metal3
+     - 152
+     - ``iqN_*`` of the four lines, in four groups of 38 at a pitch of 4.2 um,
+       each level with its own slice's IQ pins
+   * - East
+     - Metal3
+     - 35
+     - ``m_axis_*``, between the two reorder buffers (y 296.94 to 440.58 um)
+   * - North
+     - Metal4
+     - 3
+     - ``clk``, ``pclk`` and ``tck`` at x = 1,704, 1,728 and 1,752 um
+   * - North
+     - Metal2
+     - 113
+     - APB, TAP, scan, ``rst_n``, ``presetn`` and ``trst_n``, x 980.64 to
+       2,082.72 um
+
+The place of every pin is given by the pin order file, committed as
+``flow/pid_top/pin_order.txt`` (``flow/pid_slice/pin_order.txt`` for the slice)
+and handed over as ``pid_top_pin_order.txt``. It was written once from the
+frozen layout by ``scripts/write_pin_order.py``. Each row holds the pins of one layer
+and size along one edge at one pitch. A row gives the edge, the layer, the
+offset of its first pin's centre in um from the die's south-west corner along
+that edge, the pitch, and the pin's width along the edge and depth into the
+die. The ports follow in order of rising offset, and a bus in bit order is
+written ``name[a:b]``. For example, the clock pins are one row:
+
+.. code-block:: text
+
+   row north Metal4 offset 1704.000 pitch 24.000 width 0.200 depth 0.720
+     clk
+     pclk
+     tck
+
+The pin scripts of the flow place every pin from this file, and the floorplan
+check fails when a placed pin differs from it, so the file, the LEF and the
+GDS agree.
+
+Layers, halo and keep-out
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Inside the block
+     - From the chip, over the block
+   * - Metal1
+     - cell rails and the cells' own shapes
+     - nothing
+   * - Metal2 to Metal5
+     - signal routing of the top and the slices, the SRAMs' Metal4 supply
+       pins and the Metal5 straps across them
+     - nothing
+   * - TopMetal1
+     - the slices' supply pins, the top's vertical straps, fill over the
+       whole die
+     - nothing
+   * - TopMetal2
+     - the top's horizontal straps across the whole die, the supply taps,
+       fill over the whole die
+     - only the wires that reach the taps
+
+Signals are routed on Metal2 to Metal5, and sign-off found no signal net above
+Metal5 at either level. The slices take their supply on TopMetal1 and the top
+on TopMetal2. The LEF blocks every layer from Metal1 to TopMetal2 over the
+whole outline. Because the block's own straps and fill cover the die on
+TopMetal1 and TopMetal2, the chip cannot route across the block on any layer.
+
+The block asks for no halo of its own. Its rows stop about 10 um inside the
+outline and its fill 1 um inside (3 um on TopMetal1 and TopMetal2), so your
+cells can be placed against the outline. Leave room along the west, north and
+east edges for the wires to the pins.
+
+Supply taps
+-----------
+
+Each rail enters at five taps, pins of 30 x 10 um on TopMetal2 that lie on the
+outer pairs of the block's TopMetal2 straps. They are listed in
+``signoff/pid_top.taps.toml`` and in :doc:`Physical plan <physical>`, section
+Power grid. The coordinates are the taps' centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - x (um)
+     - y (um)
+     - Strap under the taps (y, um)
+   * - VDD
+     - north
+     - 440, 1,100, 1,760
+     - 3,477.74
+     - 3,472.74 to 3,482.74, the outer strap
+   * - VSS
+     - north
+     - 440, 1,100, 1,760
+     - 3,464.74
+     - 3,459.74 to 3,469.74, the inner strap
+   * - VDD
+     - south
+     - 660, 1,540
+     - 25.34
+     - 20.34 to 30.34, the inner strap
+   * - VSS
+     - south
+     - 660, 1,540
+     - 12.34
+     - 7.34 to 17.34, the outer strap
+
+Only the outer taps (VDD on the north edge, VSS on the south edge) can be
+reached on TopMetal2 from outside the outline. An inner tap lies behind the
+other rail's strap, so reach it on TopMetal1 under the outer strap and drop
+TopVia2 cuts up into the tap. The block keeps a corridor free for each tap,
+from the tap to the die edge: no fill on TopMetal1 or TopMetal2, and the LEF
+leaves the corridor open in its TopMetal1 and TopMetal2 blockages. The free
+width is checked on the filled GDS (``make tap-access``, ``pid_top_tap_access.txt``
+in the hand-off, run ``t25``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Reach on
+     - Free x (um)
+     - Corridor length (um)
+   * - VDD north, x 440, 1,100, 1,760
+     - TopMetal2
+     - the tap's whole 30 um
+     - 18.54
+   * - VSS north, x 440 and 1,100
+     - TopMetal1
+     - the tap's whole 30 um
+     - 41.54
+   * - VSS north, x 1,760
+     - TopMetal1
+     - 1,765.48 to 1,775.00 (9.52 um)
+     - 41.54
+   * - VSS south, x 660 and 1,540
+     - TopMetal2
+     - the tap's whole 30 um
+     - 7.34
+   * - VDD south, x 660 and 1,540
+     - TopMetal1
+     - the tap's whole 30 um
+     - 30.34
+
+The free width keeps the layer's spacing (TopMetal1 1.64 um, TopMetal2 2.0 um)
+from every shape of the other rail. Under the north VSS tap at x = 1,760 um
+the top's VDD TopMetal1 strap runs up to y = 3,485.79 um, which leaves only the
+tap's east 9.52 um.
+
+Your grid must give the taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Voltage
+     - 1.20 V nominal. Timing is signed off from 1.08 V (slow corner) to
+       1.32 V (fast corner) at the cells, so the supply's tolerance and the
+       whole static drop must stay within that range.
+     -
+   * - Current of each rail
+     - 74.8 mA at 1.20 V and the peak workload's 89.82 mW, 93.6 mA at 1.25
+       times that power
+     - ``t25``
+   * - Taps
+     - every one of the ten joined to its rail; sign-off's drop analysis
+       fed all ten at once
+     - ``t25``
+
+The block's own drop, from the taps to the cells, is 0.53% on VDD and 0.52% on
+VSS at 1.25 times the peak workload's power, against the 2% that the
+specification gives the block (next section). That limit covers the block
+alone: the drop of your grid up to the taps comes on top of it and is yours to
+budget, as long as the cells see no less than the 1.08 V of the slow corner.
+Sign-off fed each rail's five taps as ideal sources at 1.20 V, so it gives no
+split of the current between them, and the figures hold only with all ten
+taps connected.
+
+Power, drop and current density
+-------------------------------
+
+Power is that of the peak workload, the top bench's ``test=workload`` run in
+mode ``func`` (five ensembles of the four lines at the full gate rate, 322.5 us
+in all with the configuration before them), at the typical corner. Its
+activity comes from a simulation without cell delays, so glitch power is left
+out. Each slice counts with the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Run
+   * - Four slices, 20.86 mW each
+     - 83.46
+     - ``r21``
+   * - Reorder buffers (two SRAMs)
+     - 0.07
+     - ``t25``
+   * - Top's clock network
+     - 2.59
+     - ``t25``
+   * - Top's registers
+     - 3.19
+     - ``t25``
+   * - Top's combinational logic
+     - 0.51
+     - ``t25``
+   * - ``pid_top`` in all
+     - 89.82
+     - ``t25``
+
+A slice's 20.86 mW divides into 3.35 mW of clock network, 8.60 mW of
+registers, 4.00 mW of combinational logic and 4.91 mW in its three SRAMs
+(run ``r21``). Leakage is 0.005 mW in a slice and 0.003 mW in the top's own
+cells.
+
+The static drop of the two levels adds up, because the top's analysis ends at
+the slices' TopMetal1 pins and the slice's analysis starts there. The
+physical plan divides the 2% into 0.75% in a slice and 1.25% at the top at
+1.25 times the power, which is 0.6% and 1.0% at the workload's own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop at peak power
+     - At 1.25 times the power
+     - Share at 1.25 times
+     - Run
+   * - ``pid_slice``
+     - VDD
+     - 0.022% (0.26 mV)
+     - 0.027%
+     - 0.75%
+     - ``r21``
+   * - ``pid_slice``
+     - VSS
+     - 0.022% (0.27 mV)
+     - 0.028%
+     - 0.75%
+     - ``r21``
+   * - ``pid_top``
+     - VDD
+     - 0.401% (4.81 mV)
+     - 0.501%
+     - 1.25%
+     - ``t25``
+   * - ``pid_top``
+     - VSS
+     - 0.390% (4.68 mV)
+     - 0.488%
+     - 1.25%
+     - ``t25``
+   * - Block, both levels
+     - VDD
+     - 0.423%
+     - 0.528%
+     -
+     - ``r21``, ``t25``
+   * - Block, both levels
+     - VSS
+     - 0.412%
+     - 0.515%
+     -
+     - ``r21``, ``t25``
+
+The worst point of the top is at the supply pins of ``u_slice1``, at
+(858.77, 1231.27) um.
+
+Supply current density is held to 0.42 of the technology LEF's DC limit (70%
+of 0.6 times it) in every wire and via at peak power. The limits by layer are
+in :doc:`Physical plan <physical>`, Power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst, of the derated limit
+     - Where
+     - Run
+   * - ``pid_slice``
+     - 13.30%
+     - a register's Metal1 supply pin on VSS
+     - ``r21``
+   * - ``pid_top``
+     - 22.76%
+     - a clock buffer's Metal1 supply pin on VDD
+     - ``t25``
+
+At the top, TopMetal2 reaches 13.39% beside the south VSS tap at
+x = 1,540 um and TopVia2 4.81%.
+
+Fill and density
+----------------
+
+The GDS of ``pid_top`` carries the kit's dummy fill on every layer from Activ
+to TopMetal2, its own and the slices', and meets the kit's density rules by
+itself, every global rule and every 800 um window (run ``t25``, the figures by
+layer in :doc:`Physical plan <physical>`, Fill and density). You need to draw
+no fill over the block. Fill stops 1 um inside the outline (3 um on TopMetal1
+and TopMetal2), so your own fill must keep the rules' spacing from the edge as
+it would from any drawn shape. Density windows of the chip that straddle the
+edge see the block's densities as given in that table.
+
+The fill is drawn in the GDS only. The database, the netlist and the SPEF hold
+no fill, so the block's timing views leave out its coupling. Fill keeps at
+least 0.42 um from every wire.
+
+Antennas at the pins
+--------------------
+
+Sign-off's antenna check passed at both levels. Because the kit's deck takes
+a net as protected as soon as any diffusion joins it, the routed top was also
+checked once with a strict copy of the deck that counts no protection through
+the top metal (:doc:`Strict antenna check of the top <../runs/antenna_top>`,
+run ``t16``). No net of the top, of the slices or of the SRAMs is over the
+kit's limits of 200 (cumulative metal) and 20 (cumulative via). Run ``t25``
+has the same routing.
+
+The LEF gives each pin's antenna data: the gate area behind every input (but
+``s_apb_paddr[1:0]``, which drive nothing inside), the diffusion area of the 84
+outputs, the metal and cut areas inside the block and the cumulative ratio that
+the block's own wire already reaches. Your wire to a pin adds to that ratio, so
+let your router's antenna check read these figures. The inputs closest to the
+limit have no diode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Ratio inside the block
+     - Layer
+   * - ``m_axis_tready``
+     - 185.6
+     - Metal3
+   * - ``iq0_line[0]``
+     - 163.4
+     - Metal4
+   * - ``iq0_data[10]``
+     - 158.5
+     - Metal4
+
+``m_axis_tready`` leaves room for only about 1.6 um2 of your metal on Metal3
+and below before it crosses 200, so give it a diode next to the pin.
+``scan_in[1]`` (266.9) and ``s_apb_pwdata[17]`` have a diode inside the block.
+
+Timing
+------
+
+Views by mode and corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off holds, for each level, each mode ``m`` (``func``, ``shift``,
+``bist``) and each corner ``c`` (``slow``, ``typ``, ``fast``):
+
+* ``LEVEL_m_c.sdc``, standalone constraints: the clocks, uncertainty and
+  derates, the mode's case analysis, the port delays with the routed clock
+  latency of that corner written in as numbers, and every exception.
+* ``LEVEL_m_c.lib``, the timing view written from that SDC without
+  ``set_driving_cell``, with only its own corner loaded.
+* ``LEVEL_c.spef``, the extraction of the routed level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Library corner
+     - Extraction
+     - Signed off for
+   * - ``slow``
+     - ``slow_1p08V_125C``
+     - maximum RC
+     - setup
+   * - ``typ``
+     - ``typ_1p20V_25C``
+     - nominal RC
+     - power and clock slew
+   * - ``fast``
+     - ``fast_1p32V_m40C``
+     - minimum RC
+     - hold
+
+The kit's extraction rules are nominal only, and sign-off takes the maximum and
+minimum RC as the nominal capacitance times 1.12 and 0.88. The kit's SRAM views
+for the fast corner are at -55 C and stand in for -40 C.
+
+To time the chip with the block as a black box, read ``pid_top_m_c.lib`` with
+``pid_top.lef`` for every mode and corner. To time the block's insides with
+your own boundary, read ``pid_top.v`` and ``pid_slice.v`` (the top instantiates
+the slice four times), the SPEF of each level for the corner, and the SDC of
+the mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks (ns)
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - ``clk`` 8.51, ``pclk`` 20, ``tck`` 50
+     - ``scan_en`` 0, test mode 0, BIST enable 0
+     - normal operation
+   * - ``shift``
+     - ``clk`` 40, ``pclk`` 40, ``tck`` 50
+     - ``scan_en`` 1, test mode 1
+     - scan shift at 25 MHz
+   * - ``bist``
+     - ``clk`` 8.51, ``pclk`` 20, ``tck`` 50
+     - ``scan_en`` 0, test mode 0, BIST enable 1
+     - March C- of all 14 SRAMs at core speed
+
+Every mode uses 0.26 ns of setup and 0.05 ns of hold uncertainty and derates of
+0.95 and 1.05 on cells and wires. Sign-off drove every input, clocks and resets
+among them, from an ``sg13g2_buf_4`` and loaded every output with 10 fF. Drive
+the pins at least as hard and load the outputs no more, or time the block again
+with your own drivers and loads.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the share of the period that the chip's path outside the pin may
+take. An input budget of 3.0 ns means that the data reaches the pin at most
+3.0 ns after the clock edge reaches the block's registers. An output budget is
+the time your path from the pin to your register may take, setup included. A
+minimum of 0.0 ns means that an input never changes before that clock edge and
+that your path from an output needs no hold margin beyond the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``, ``bist``: max / min (ns)
+     - ``shift``: max / min (ns)
+   * - ``iqN_valid``, ``iqN_data``, ``iqN_pol``, ``iqN_line``, ``iqN_first``
+     - in
+     - ``clk``
+     - 3.0 / 0.0
+     - 3.0 / 0.0
+   * - ``iqN_ready``
+     - out
+     - ``clk``
+     - 3.0 / 0.0
+     - 3.0 / 0.0
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - 3.8 / 0.0
+     - 3.8 / 0.0
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
+     - out
+     - ``clk``
+     - 3.8 / 0.0
+     - 3.8 / 0.0
+   * - ``s_apb_paddr``, ``s_apb_psel``, ``s_apb_penable``, ``s_apb_pwrite``,
+       ``s_apb_pwdata``
+     - in
+     - ``pclk``
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+   * - ``s_apb_prdata``, ``s_apb_pready``, ``s_apb_pslverr``
+     - out
+     - ``pclk``
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - 22.0 / 0.0
+     - 22.0 / 0.0
+   * - ``tdo``, ``tdo_en``
+     - out
+     - ``tck``
+     - 22.0 / 0.0
+     - 22.0 / 0.0
+   * - ``scan_en``, ``scan_in[8:0]``
+     - in
+     - ``clk``
+     - 3.0 / 0.0
+     - 22.0 / 0.0
+   * - ``scan_out[8:0]``
+     - out
+     - ``clk``
+     - 3.0 / 0.0
+     - 22.0 / 0.0
+   * - ``scan_in[9]``
+     - in
+     - ``pclk``
+     - 3.0 / 0.0
+     - 22.0 / 0.0
+   * - ``scan_out[9]``
+     - out
+     - ``pclk``
+     - 3.0 / 0.0
+     - 22.0 / 0.0
+   * - ``rst_n``, ``presetn``, ``trst_n``
+     - in
+     -
+     - one period of the reset's own clock (exceptions below)
+     - as ``func``, with ``clk`` and ``pclk`` at 40 ns
+
+The budgets count from the mean arrival of the clock at the block's registers,
+which sign-off takes from the register nearest that mean (a reference pin).
+The standalone SDC of each corner writes this as numbers: an input delay is
+the budget plus the reference register's late arrival (max) or early arrival
+(min), and an output delay is the budget less its early arrival (max) or late
+arrival (min). A timer also gives a reference pin credit for the clock path
+that it shares with the port's own register (clock reconvergence), which a
+number cannot carry, so each port's delay is then moved by the credit of its
+worst path in that corner. The header of each file lists the arrivals and the
+range of credits that it holds. Read back alone with the final netlist and the
+SPEF, every one of the 36 files gives sign-off's worst setup and hold to 0.1 ps
+(``LEVEL_sdc_check.txt``, runs ``r21`` and ``t25``).
+
+.. list-table:: Mean clock arrival at the registers (ns), every mode
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - ``slow``
+     - ``typ``
+     - ``fast``
+     - Run
+   * - ``pid_top``
+     - ``clk``
+     - 3.594
+     - 2.292
+     - 1.586
+     - ``t25``
+   * - ``pid_top``
+     - ``pclk``
+     - 0.603
+     - 0.379
+     - 0.255
+     - ``t25``
+   * - ``pid_top``
+     - ``tck``
+     - 1.077
+     - 0.696
+     - 0.489
+     - ``t25``
+   * - ``pid_slice``
+     - ``clk``
+     - 1.786
+     - 1.114
+     - 0.744
+     - ``r21``
+
+The clock tree's buffers and wires are slowest at the slow corner (1.08 V,
+125 C, maximum RC) and fastest at the fast one, so the same routed tree brings
+the edge of ``clk`` to the registers 3.59 ns after the pin at the slow corner
+and 1.59 ns after it at the fast corner. Because every budget counts from that
+arrival, each corner's SDC carries its own latency in the port delays, while
+the budget itself stays the same.
+
+The Liberty views are written with the routed tree, so their arcs count from
+the clock pins and carry this latency. The port registers of ``clk`` are
+within 0.065 ns of the mean at the top (run ``t25``) and 0.085 ns in a slice
+(run ``r21``).
+
+Exceptions
+~~~~~~~~~~
+
+The SDC of ``pid_top`` holds these exceptions in every mode. The periods in
+them follow the mode, so in ``shift`` every bound on ``clk`` or ``pclk`` is
+40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay`` of one ``clk`` period from ``rst_n``, clock latency
+       ignored
+     - ``rst_n`` is asserted asynchronously and released through the ``clk``
+       reset synchronizer, so its paths are bounded to one period instead of
+       being timed to a clock edge. In test mode the synchronizer is bypassed
+       and ``rst_n`` drives the reset pins directly.
+   * - ``set_false_path -hold`` from ``rst_n``
+     - The release is resynchronized, so there is no hold relation to any
+       clock edge.
+   * - ``set_max_delay`` of one ``pclk`` period from ``presetn``
+     - As ``rst_n``, through the ``pclk`` reset synchronizer.
+   * - ``set_false_path -hold`` from ``presetn``
+     - As ``rst_n``.
+   * - ``set_max_delay`` of 50 ns from ``trst_n``
+     - ``trst_n`` is asserted asynchronously and released through the
+       ``tck`` reset synchronizer, which is never bypassed, so its paths are
+       bounded to one ``tck`` period.
+   * - ``set_false_path -hold`` from ``trst_n``
+     - The release is resynchronized in ``tck``, so there is no hold relation
+       to any clock edge.
+   * - ``set_max_delay`` of the shorter of the ``clk`` and ``pclk`` periods,
+       from ``clk`` to ``pclk`` and from ``pclk`` to ``clk``
+     - The two clocks meet only at two-flop synchronizers (bridge request,
+       block enable, bridge acknowledge and core reset state), with address,
+       data and read data held stable behind request and acknowledge.
+   * - ``set_false_path -hold`` from ``clk`` to ``pclk`` and from ``pclk`` to
+       ``clk``
+     - The synchronizers' first stages resolve the crossing, so no hold
+       relation exists.
+   * - ``set_max_delay`` of one ``clk`` period from ``tck`` to ``clk``
+     - The MBIST start crosses through a synchronizer.
+   * - ``set_max_delay`` of one ``clk`` period from ``clk`` to ``tck``
+     - The BIST done flag crosses through a synchronizer, with the 15 status
+       bits held stable behind it.
+   * - ``set_false_path -hold`` from ``tck`` to ``clk`` and from ``clk`` to
+       ``tck``
+     - The synchronizers' first stages resolve the crossing, so no hold
+       relation exists.
+
+.. list-table:: Case analysis by mode
+   :header-rows: 1
+
+   * - Setting
+     - Modes
+     - Reason
+   * - ``scan_en`` held at 0, or at 1 in ``shift``
+     - all
+     - Capture paths are timed only in ``func`` and ``bist``, and shift paths
+       only in ``shift``.
+   * - test mode (the output of the TAP's SCAN_SETUP register) held at 0, or
+       at 1 in ``shift``
+     - all
+     - Test mode is static while the core clock runs. Set, it bypasses the
+       reset synchronizers of ``clk`` and ``pclk`` and stops the SRAM clocks.
+   * - BIST enable of the reorder buffers (``A_BIST_EN``) held at 0 in
+       ``func`` and at 1 in ``bist``
+     - ``func``, ``bist``
+     - It selects the SRAMs' functional or BIST port for the whole mode. It is
+       left free in ``shift``, where the SRAMs take no clock.
+   * - SRAM outputs held at 0 (``pid_slice`` only)
+     - ``shift``
+     - Test mode closes the SRAMs' clock gates, so ``A_DOUT`` holds still. The
+       capture registers behind it load scan data, and the held value keeps
+       their unused data pins from counting as unclocked endpoints.
+
+The slice's SDC holds the same two exceptions on ``rst_n`` and the same case
+analysis, on its ``test_mode`` port and its three SRAMs.
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Run
+   * - ``pid_slice``
+     - ``func``, ``bist``
+     - +0.974
+     - +0.019
+     - ``r21``
+   * - ``pid_slice``
+     - ``shift``
+     - +15.578
+     - +0.049
+     - ``r21``
+   * - ``pid_top``
+     - ``func``, ``bist``
+     - +1.345
+     - +0.072
+     - ``t25``
+   * - ``pid_top``
+     - ``shift``
+     - +2.374
+     - +0.108
+     - ``t25``
+
+Flat timing of the top with the four routed slices passes every mode at both
+corners, with +0.974 ns of setup and +0.019 ns of hold inside a slice (run
+``t25``).
 
 Clocks and resets
 -----------------
 
 Drive ``clk`` at 117.5 MHz, ``pclk`` at up to 50 MHz and ``tck`` at up to
-20 MHz; the three are asynchronous to each other and need no phase relation.
-Each reset may be asserted at any time without a clock; each is released
-inside the block through a two-flop synchronizer in its own domain, so allow
-two edges of the domain's clock after release before the first access.
+20 MHz. The three are asynchronous to each other and need no phase relation.
+Each reset can be asserted at any time without a clock, and each is released
+inside the block through a two-flop synchronizer in its own domain. Allow two
+edges of the domain's clock after a release before the first access.
 
-Keep ``rst_n`` low until the beamformer's streams are quiet or valid: the
+Keep ``rst_n`` low until the beamformer's streams are quiet or valid. The
 slices drop every sample before the first ``iqN_first`` after a reset, and the
 start barrier aligns the four lines from there.
 
@@ -25,65 +790,185 @@ Bring-up sequence
 
 1. Release ``trst_n`` (or give five ``tck`` cycles with ``tms`` high), then
    ``presetn`` and ``rst_n``.
-2. Optionally run memory BIST through the TAP (MBIST instruction, Update-DR
-   with bit 0 set; poll until bit 0 of the captured value is 1; bits 14:1 are
-   the fail bits of the 14 macros, bit 15 a refusal).
+2. Run memory BIST through the TAP if you need it (see Memory BIST below).
 3. Load the 16 filters into every slice with broadcast writes to
-   0x8000 + 4 * a (:doc:`interface`, Slice configuration space), then SMOOTH
-   and the 15 thresholds.
+   0x8000 + 4 * a (:doc:`Metaltail-PID interface <interface>`, Slice
+   configuration space), then SMOOTH and the 15 thresholds.
 4. Set ``CTRL.ENABLE``.
 
-Coefficients must be loaded again after every core reset and every MBIST run,
-because neither keeps memory contents.
+The coefficients must be loaded again after every core reset and every MBIST
+run, because neither keeps the memories' contents.
 
 Changing configuration
 ----------------------
 
-Clear ``CTRL.ENABLE``, wait until ``CORE_STATUS.IDLE`` reads 1 (every started
-ensemble has left on the result stream, so ``m_axis_tready`` must let it
-drain), write the new values, and set ``CTRL.ENABLE`` again. Coefficient
-accesses and threshold or smoothing writes made while the block is not idle end
-with ``pslverr`` and change nothing.
+Clear ``CTRL.ENABLE`` and wait until ``CORE_STATUS.IDLE`` reads 1. Every
+started ensemble must first leave on the result stream, so ``m_axis_tready``
+must let it drain. Then write the new values and set ``CTRL.ENABLE`` again.
+Coefficient accesses and threshold or smoothing writes made while the block is
+not idle end with ``pslverr`` and change nothing.
 
 Test
 ----
 
-Scan: select SCAN_SETUP through the TAP and update it with 1 while ``clk`` and
-``pclk`` are stopped; test mode then bypasses the core and APB reset
-synchronizers and stops the macro clocks. Hold ``scan_en`` high to shift at
-25 MHz on ``clk`` and ``pclk`` (chains 0 to 7 run through the slices, 8 is the
-top's ``clk`` chain, 9 its ``pclk`` chain). Leave test mode with ``trst_n`` or
-Test-Logic-Reset, again with the clocks stopped.
+Scan chains
+~~~~~~~~~~~
 
-The TAP's own registers are not in any chain. No boundary-scan register is
-built: the chip's pad ring provides it.
+Every flip-flop outside the ``tck`` domain is a mux-D scan flop in one of ten
+chains. Each chain holds one clock only. The TAP's own registers, its reset
+synchronizer and the BIST done synchronizer into ``tck`` are in no chain.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-``make views-top`` builds the views of ``pid_top`` in
-``build/flow/pid_top/views``: the GDS with the slices merged and the dummy
-fill drawn, a LEF abstract,
-one Liberty view and one SPEF for each of the slow, typical and fast corners,
-the final netlist, and the functional SDC. Each Liberty view is written in a
-session that has only its own corner loaded, from the functional constraints
-without the driving cells. ``make views`` builds the same for ``pid_slice`` in
-``build/flow/pid_slice/views``, which the top's layout uses.
+   * - Chain
+     - ``scan_in``, ``scan_out``
+     - Clock
+     - Flops
+     - Contents
+   * - 0, 2, 4, 6
+     - bits 0, 2, 4, 6
+     - ``clk``
+     - 1,343 each
+     - first chain of ``u_slice0`` to ``u_slice3``
+   * - 1, 3, 5, 7
+     - bits 1, 3, 5, 7
+     - ``clk``
+     - 1,342 each
+     - second chain of ``u_slice0`` to ``u_slice3``
+   * - 8
+     - bit 8
+     - ``clk``
+     - 1,530
+     - the top's ``clk`` flops
+   * - 9
+     - bit 9
+     - ``pclk``
+     - 100
+     - the top's ``pclk`` flops (APB register file)
 
-The supply tap coordinates are in ``signoff/pid_top.taps.toml`` and in
-:doc:`physical`, Power grid. ``make signoff`` rebuilds both levels from a clean
-checkout, runs the sign-off command on the slice and then on the top, and runs
-the project's own checks on the routed layouts.
+The chains hold 12,370 flops, and a full load takes 1,530 shift cycles. The
+scan shift simulation on the final netlists passed through all ten chains
+(runs ``r21`` and ``t25``).
 
-Fill and density
-----------------
+Entering test mode
+~~~~~~~~~~~~~~~~~~
 
-``pid_top``'s GDS carries the kit's dummy fill on every layer from Activ to
-TopMetal2, its own and the slices', and meets the kit's density rules by
-itself: every global rule and every 800 um window (run ``t21``; figures in
-:doc:`physical`, Fill and density). The chip needs to draw no fill over the
-block. Fill stops 1 um inside the block's edge (3 um on TopMetal1 and
-TopMetal2), so the chip's own fill must keep the rules' spacing from the edge
-as it would from any drawn shape. The fill is not in the extraction: the
-block's timing views leave out its coupling. Chip-level density windows that
-straddle the block's edge see its densities as given in that table.
+1. Stop ``clk`` and ``pclk``.
+2. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
+3. Load the SCAN_SETUP instruction (1000), then shift a 1 into its data
+   register and pass Update-DR. Test mode is now set.
+4. Leave the TAP in Run-Test/Idle. Test-Logic-Reset would clear test mode.
+5. Hold ``rst_n`` and ``presetn`` high. In test mode they drive the flops'
+   reset pins directly.
+6. Set ``scan_en`` high and shift on ``clk`` and ``pclk`` at up to 25 MHz.
+   Lower ``scan_en`` for capture.
+
+Leave test mode with ``trst_n`` or Test-Logic-Reset, again with ``clk`` and
+``pclk`` stopped. In test mode the SRAMs take no clock and ``A_MEN`` is held
+low, so scan does not test them. Memory BIST does. Sign-off times shift, but
+no mode times capture with test mode set. The capture paths are the functional
+paths, which ``func`` times at 8.51 ns, so the speed of your capture pulses is
+yours to check.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all 14 SRAMs at core speed, with ``clk`` and
+``tck`` running.
+
+1. Clear ``CTRL.ENABLE`` and wait until ``CORE_STATUS.IDLE`` reads 1. A start
+   while the block is enabled, not idle or already running BIST is refused.
+2. Load the MBIST instruction (1001).
+3. Shift 16 bits with bit 0 set and pass Update-DR to start a run.
+4. Poll by shifting 16 bits with bit 0 clear, so that Update-DR starts no new
+   run, until bit 0 of the captured value (done) is 1.
+5. Read bits 14:1, the fail bits of the 14 SRAMs, and bit 15, which is set when
+   the start was refused.
+6. Load the coefficients again, because the run overwrites every memory.
+
+In the captured value, bits 1 to 3 are slice 0's ``u_bank_a``, ``u_bank_b``
+and ``u_coef``, bits 4 to 6 slice 1's, bits 7 to 9 slice 2's, bits 10 to 12
+slice 3's, bit 13 ``u_reorder_a`` and bit 14 ``u_reorder_b``
+(:doc:`Metaltail-PID interface <interface>`, Test access port).
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The instruction register is 4 bits and captures 0001. ``tdo`` and ``tdo_en``
+change on the falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and
+Shift-DR only. Connect ``tdo_en`` to the enable of the ``tdo`` pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE (after reset)
+     - 0010
+     - 32 bits, captures 0x15049001
+   * - SCAN_SETUP
+     - 1000
+     - 1 bit, captures test mode, Update-DR loads it
+   * - MBIST
+     - 1001
+     - 16 bits, captures {refused, fail[13:0], done}
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+The IDCODE holds version 1 (bits 31:28), part number 0x5049 (bits 27:12) and a
+manufacturer field of zero (bits 11:1). It is a constant of the hardened top,
+so a different manufacturer code needs the top hardened again. No
+boundary-scan register is built, because the chip's pad ring provides it.
+
+Hand-off
+--------
+
+``make handoff`` builds ``build/handoff/pid_slice`` and
+``build/handoff/pid_top``. Each folder contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout with its dummy fill (the top's with the slices and SRAMs
+       merged)
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins with their antenna data, supply pins and
+       the blockages over the outline
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL_m_c.sdc``
+     - standalone constraints of mode ``m`` at corner ``c``
+   * - ``LEVEL_m_c.lib``
+     - timing view of mode ``m`` at corner ``c``
+   * - ``LEVEL_c.spef``
+     - extraction at corner ``c``
+   * - ``LEVEL_pin_order.txt``
+     - the pin order
+   * - ``LEVEL_sdc_check.txt``
+     - the worst setup and hold of each SDC read back alone, against
+       sign-off's
+   * - ``LEVEL_ir.txt``
+     - static drop of each rail at the workload's power and at 1.25 times it,
+       against the level's share
+   * - ``LEVEL_current_density.txt``
+     - supply current density by layer against the derated limit
+   * - ``LEVEL_clock_trunks.txt``
+     - every clock trunk segment from the clock ports to the first clock
+       gates, with its width, its rule and its spacing
+   * - ``pid_top_tap_access.txt``
+     - the free corridor from each supply tap to the die edge
+   * - ``contents.txt``
+     - the list of the files with their checksums
+
+``make handoff`` starts only when both levels' sign-off runs in
+``build/signoff`` gave SIGNOFF PASS, and it fails when an SDC read back alone
+misses sign-off's worst setup or hold by more than 10 ps. Nothing that it
+builds is committed. Release 1.0 built it from a clean checkout of commit
+``3ef504b`` after ``make signoff`` and the release sign-off of both levels
+(*Release 1.0* in the run records).

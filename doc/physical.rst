@@ -45,6 +45,14 @@ the east edge at mid-height, and configuration, test, clock and reset pins sit
 on the north edge east of ``u_bank_b``, nearest the top's logic. No signal has
 to cross a macro.
 
+Every pin of both levels is placed from a committed pin order file
+(``flow/pid_slice/pin_order.txt``, ``flow/pid_top/pin_order.txt``), which
+lists the ports in order along each edge with layer, offset, pitch and size.
+The files were written once from the routed layouts of runs ``r18`` and
+``t21`` by ``scripts/write_pin_order.py``, and the floorplan checks fail on any
+pin that differs from them. The top's IQ pins sit level with the slices' own,
+so a change to the slice's order needs the same change in the top's file.
+
 Utilization counts cells and macros over the core, on the final placed
 design. The south edge holds ``u_bank_a`` and ``u_coef`` side by side (1,569 um
 plus a halo between them), which fixes the die width at 1,640 um (core
@@ -256,6 +264,11 @@ once on the slice alone (run ``r17``).
 * At the top, Metal1 to Metal5, Activ and GatPoly fill is drawn in the top's
   own areas, 1 um clear of the slices; TopMetal1 and TopMetal2 fill covers the
   whole die, 3 um clear of the slices' TopMetal1 pins and of the top's straps.
+* Both rails have their taps at the same x on each edge, so the inner taps
+  (VSS on the north edge, VDD on the south) can be reached only on TopMetal1
+  under the outer strap. TopMetal1 and TopMetal2 fill keeps 3 um clear of the
+  band from each tap to the die edge, and ``make tap-access`` checks on the
+  filled GDS that each tap keeps at least 5 um of free width there.
 * The top's rows east of the slices and in the channels are mostly empty, and
   the fill cells there carry less Activ than the global minimum asks for. After
   routing, the fill cells more than 5 um from any other cell are taken out
@@ -275,7 +288,7 @@ held to AFil.g2 and g3 and MnFil.h and k):
    * - Layer
      - Kit's global range
      - ``pid_slice`` alone (``r17``)
-     - ``pid_top`` (``t21``)
+     - ``pid_top`` (``t25``, release 1.0)
    * - Activ
      - 35 to 55
      - 35.33
@@ -307,7 +320,7 @@ held to AFil.g2 and g3 and MnFil.h and k):
    * - TopMetal1
      - 25 to 70
      - 15.61 (not met)
-     - 44.14
+     - 44.28
    * - TopMetal2
      - 25 to 70
      - 0.00 (not met)
