@@ -298,8 +298,8 @@ check-floorplan:
 	LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/$(LEVEL)/config.mk \
 	  CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) CHECK_PIN_ORDER_TCL=flow/scripts/pin_order.tcl $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The same check on a copy of the placed slice with u_bank_a turned R180 must fail, and so must one on a copy
-# with iq_data[0] moved up by one pitch.
+# The same check on a copy of the placed slice with u_bank_a turned R180 must fail, and so must copies
+# with iq_data[0] moved up by one pitch and with iq_data[0] and iq_data[1] swapped.
 check-floorplan-bad:
 	mkdir -p build/flow/pid_slice/bad
 	sed -E '/u_bank_a\.u_macro/ s/ FS ;/ S ;/' build/flow/pid_slice/place/pid_slice.def > build/flow/pid_slice/bad/pid_slice.def
@@ -317,12 +317,36 @@ check-floorplan-bad:
 	fi
 	grep "FAIL: iq_data\[0\] is at" build/flow/pid_slice/bad/check_pin.log
 	@echo "check-floorplan rejected a pin moved off its pin order, as it must"
+	$(call swap_pins,build/flow/pid_slice/place/pid_slice.def,iq_data[0],iq_data[1],build/flow/pid_slice/bad/pid_slice_bus.def)
+	if $(MAKE) check-floorplan LEVEL=pid_slice CHECK_DEF=build/flow/pid_slice/bad/pid_slice_bus.def \
+	  > build/flow/pid_slice/bad/check_bus.log 2>&1; then \
+	  echo "check-floorplan passed a bus out of bit order"; exit 1; \
+	fi
+	grep "FAIL: bus iq_data is out of bit order" build/flow/pid_slice/bad/check_bus.log
+	@echo "check-floorplan rejected a bus out of bit order, as it must"
 
 # Copy a DEF with one pin moved up by a distance in database units; arguments: DEF, pin, distance, copy.
 define move_pin
 	awk -v name='$(2)' -v distance=$(3) '$$1 == "-" && $$2 == name { found = 1 } \
 	  found && /\+ (FIXED|PLACED) \(/ { $$5 += distance; found = 0; moved = 1 } { print } END { exit !moved }' $(1) > $(4)
 	test $$(diff $(1) $(4) | grep -c '^>') -eq 1
+endef
+
+# Copy a DEF with two pins in each other's places; arguments: DEF, pin, pin, copy.
+define swap_pins
+	awk -v first='$(2)' -v second='$(3)' '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" && ($$2 == first || $$2 == second) { name = $$2 } \
+	  pins && name != "" && /\+ (FIXED|PLACED) \(/ { if (FNR == NR) at[name] = $$4 " " $$5; \
+	    else { split(at[name == first ? second : first], xy, " "); $$4 = xy[1]; $$5 = xy[2]; swapped++ } name = "" } \
+	  FNR != NR { print } END { exit swapped != 2 }' $(1) $(1) > $(4)
+	test $$(diff $(1) $(4) | grep -c '^>') -eq 2
+endef
+
+# Copy the top's DEF with its VDD supply tap at x 1,100 um moved east by 10 um; arguments: DEF, copy.
+define move_tap
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { power = ($$2 == "VDD") } \
+	  pins && power && !moved && /\+ FIXED \( 1100000 / { $$4 = 1110000; moved = 1 } { print } END { exit !moved }' $(1) > $(2)
+	test $$(diff $(1) $(2) | grep -c '^>') -eq 1
 endef
 
 clean:
@@ -360,7 +384,7 @@ ci: model
 # top level: pid_top with the four slices as hardened blocks
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract place-top cts-top grt-top route-top final-top views-top top-stage check-floorplan-top \
+.PHONY: abstract place-top cts-top grt-top route-top final-top views-top top-stage check-floorplan-top column-demand \
   check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
 
 TOP_THREADS := 5
@@ -591,6 +615,11 @@ views-top: final-top
 	cp constraints/pid_top/common.sdc constraints/pid_top/func.sdc $(TOP_VIEWS_DIR)/
 	grep -m1 SIZE $(TOP_VIEWS_DIR)/pid_top.lef
 
+# vertical routing demand across the top's east column, from the global routes of the grt stage
+column-demand:
+	python3 scripts/column_demand.py --guide $(TOP_RESULTS)/route.guide --def $(TOP_OUT)/grt/pid_top.def \
+	  --slice-lef $(SLICE_VIEWS)/pid_slice.lef --step 100 | tee $(TOP_OUT)/grt/column_demand.txt
+
 # floorplan rules of the top on its placed DEF
 TOP_CHECK_DEF ?= $(TOP_PLACE)/pid_top.def
 TOP_CHECK_PIN_ORDER ?= flow/pid_top/pin_order.txt
@@ -600,8 +629,8 @@ check-floorplan-top:
 	  CHECK_CONFIG=flow/pid_top/config.mk CHECK_PIN_ORDER=$(TOP_CHECK_PIN_ORDER) CHECK_PIN_ORDER_TCL=flow/scripts/pin_order.tcl \
 	  $(TOP_PNR_RUN) scripts/check_floorplan_top.tcl
 
-# The same check on a copy of the placed top with u_slice2 turned MX must fail, and so must one on a copy with
-# m_axis_tvalid moved up by 4.2 um.
+# The same check on a copy of the placed top with u_slice2 turned MX must fail, and so must copies with
+# m_axis_tvalid moved up by 4.2 um, with two bits of m_axis_tdata swapped and with a VDD tap moved in x.
 check-floorplan-top-bad:
 	mkdir -p $(TOP_OUT)/bad
 	sed -E '/^ *- u_slice2 pid_slice/ s/ N ;/ FS ;/' $(TOP_PLACE)/pid_top.def > $(TOP_OUT)/bad/pid_top.def
@@ -617,6 +646,18 @@ check-floorplan-top-bad:
 	fi
 	grep "FAIL: m_axis_tvalid is at" $(TOP_OUT)/bad/check_pin.log
 	@echo "check-floorplan-top rejected a pin moved off its pin order, as it must"
+	$(call swap_pins,$(TOP_PLACE)/pid_top.def,m_axis_tdata[0],m_axis_tdata[1],$(TOP_OUT)/bad/pid_top_bus.def)
+	if $(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP_OUT)/bad/pid_top_bus.def > $(TOP_OUT)/bad/check_bus.log 2>&1; then \
+	  echo "check-floorplan-top passed a bus out of bit order"; exit 1; \
+	fi
+	grep "FAIL: bus m_axis_tdata is out of bit order" $(TOP_OUT)/bad/check_bus.log
+	@echo "check-floorplan-top rejected a bus out of bit order, as it must"
+	$(call move_tap,$(TOP_PLACE)/pid_top.def,$(TOP_OUT)/bad/pid_top_tap.def)
+	if $(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP_OUT)/bad/pid_top_tap.def > $(TOP_OUT)/bad/check_tap.log 2>&1; then \
+	  echo "check-floorplan-top passed a supply tap moved in x"; exit 1; \
+	fi
+	grep "FAIL: tap of VDD at 1100.00 .* has moved" $(TOP_OUT)/bad/check_tap.log
+	@echo "check-floorplan-top rejected a supply tap moved in x, as it must"
 
 # trunk width and spacing of the top's clocks on the routed DEF
 TOP_TRUNK_DEF ?= $(TOP_OUT)/final/pid_top.def
@@ -746,6 +787,7 @@ handoff-reports:
 	  || { cat $(HANDOFF_DIR)/pid_slice/work/current_density.log; exit 1; }
 	python3 scripts/check_current_density.py $(CURRENT_DENSITY_TOP_VIEWS) --worst 10 \
 	  --current VDD=$(CURRENT_DENSITY_TOP_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_TOP_RUN)/ir/VSS.current.csv \
+	  --inside u_reorder_a.u_macro --inside u_reorder_b.u_macro \
 	  --report $(HANDOFF_DIR)/pid_top/pid_top_current_density.txt > $(HANDOFF_DIR)/pid_top/work/current_density.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/pid_top/work/current_density.log; exit 1; }
 	TRUNK_REPORT=$(HANDOFF_DIR)/pid_slice/pid_slice_clock_trunks.txt CHECK_ODB=build/flow/pid_slice/final/pid_slice.odb \

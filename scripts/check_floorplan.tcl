@@ -159,6 +159,12 @@ set differences [pin_order_differences $::env(CHECK_PIN_ORDER)]
 foreach difference $differences { fail $difference }
 if {![llength $differences]} { puts "pins: every pin where $::env(CHECK_PIN_ORDER) puts it" }
 
+# buses in bit order along their edge
+source [file join [file dirname [info script]] bus_order.tcl]
+set differences [bus_order_differences]
+foreach difference $differences { fail $difference }
+if {![llength $differences]} { puts "bus order: every bus on one edge in bit order" }
+
 # scan chains: follow each from its scan input through the flops' scan data pins
 # Placement buffers the scan ports and long scan nets, so the trace walks through buffers and inverters.
 proc scan_sinks {net {depth 0}} {

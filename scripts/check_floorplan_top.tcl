@@ -52,19 +52,22 @@ if {[llength $slices] == 4} {
   }
 }
 
-# reorder buffers: a MX below b R0, facing each other in the east column
+# reorder buffers: both MX, pins up, side by side in the band south of u_slice0
 set reorder_a [macro u_reorder_a*]
 set reorder_b [macro u_reorder_b*]
 if {$reorder_a ne "" && $reorder_b ne ""} {
   if {[$reorder_a getOrient] ne "MX"} { fail "u_reorder_a is [$reorder_a getOrient], expected MX" }
-  if {[$reorder_b getOrient] ne "R0"} { fail "u_reorder_b is [$reorder_b getOrient], expected R0" }
+  if {[$reorder_b getOrient] ne "MX"} { fail "u_reorder_b is [$reorder_b getOrient], expected MX" }
   set box_a [$reorder_a getBBox]
   set box_b [$reorder_b getBBox]
-  if {[$box_a yMax] > [$box_b yMin]} { fail "u_reorder_a is not below u_reorder_b" }
-  puts "band between the reorder buffers: [um [expr {[$box_b yMin] - [$box_a yMax]}]] um"
+  if {[$box_a xMax] > [$box_b xMin]} { fail "u_reorder_a is not west of u_reorder_b" }
   if {[llength $slices] == 4} {
-    set slices_east [[[lindex $slices 0] getBBox] xMax]
-    if {[$box_a xMin] < $slices_east || [$box_b xMin] < $slices_east} { fail "a reorder buffer is not east of the slices" }
+    set slice_box [[lindex $slices 0] getBBox]
+    foreach name {u_reorder_a u_reorder_b} box [list $box_a $box_b] {
+      if {[$box yMax] > [$slice_box yMin]} { fail "$name is not south of u_slice0" }
+      if {[$box xMin] < [$slice_box xMin] || [$box xMax] > [$slice_box xMax]} { fail "$name reaches past u_slice0 in x" }
+    }
+    puts "band under u_slice0: reorder buffers [um [$box_a xMin]] to [um [$box_b xMax]] um, [um [expr {[$slice_box yMin] - [$box_a yMax]}]] um below the slice"
   }
 }
 
@@ -164,6 +167,12 @@ source $::env(CHECK_PIN_ORDER_TCL)
 set differences [pin_order_differences $::env(CHECK_PIN_ORDER)]
 foreach difference $differences { fail $difference }
 if {![llength $differences]} { puts "pins: every pin where $::env(CHECK_PIN_ORDER) puts it" }
+
+# buses in bit order along their edge
+source [file join [file dirname [info script]] bus_order.tcl]
+set differences [bus_order_differences]
+foreach difference $differences { fail $difference }
+if {![llength $differences]} { puts "bus order: every bus on one edge in bit order" }
 
 # supply grid
 foreach net {VDD VSS} {

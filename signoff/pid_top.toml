@@ -157,3 +157,9 @@ scheme = "other"
 from = ["u_march_a.fail_q", "u_march_b.fail_q", "u_mbist_control.refused_q", "u_slice*.bist_fail"]
 to = ["u_tap.data_shift_q"]
 reason = "the 15 BIST status bits are held stable behind done, and the TAP's status is read only after its synchronized done flag is set"
+
+# Release 1.1 outline: at most 6.9 mm2, 10% under release 1.0's die. The included limits keep 1.0's
+# outline as the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 6900000.0
