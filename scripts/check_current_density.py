@@ -457,13 +457,14 @@ def match_via(places, xa, ya, xb, yb):
     return best
 
 
-def check_net(net, csv_path, wires, places, layers, derate, failures, worst_count=0):
+def check_net(net, csv_path, wires, places, layers, derate, failures, worst_count=0, outlines=None):
     wire_grids = {layer: Grid(items) for layer, items in wires.items()}
     via_grids = {pair: Grid([((x - ext[0], y - ext[1], x + ext[0], y + ext[1]), (x, y, cuts, cut, name, ext))
                               for x, y, cuts, cut, name, ext in items])
                  for pair, items in places.items()}
 
     worst = {}
+    worst_inside = {}
     pieces = []
     counts = defaultdict(int)
     unmatched = []
@@ -523,6 +524,11 @@ def check_net(net, csv_path, wires, places, layers, derate, failures, worst_coun
                 worst[key] = (percent, density, current, f"{location}, {kind}")
             if worst_count:
                 pieces.append((percent, key, density, current, location, kind))
+            if layer_a != layer_b:
+                for name, (x0, y0, x1, y1) in (outlines or {}).items():
+                    if x0 <= x <= x1 and y0 <= y <= y1 and ((name, key) not in worst_inside
+                                                            or percent > worst_inside[(name, key)][0]):
+                        worst_inside[(name, key)] = (percent, density, current, f"{location}, {kind}")
     if rows == 0:
         raise CheckError(f"{csv_path}: no segments")
     for text in unread[:10]:
@@ -533,7 +539,8 @@ def check_net(net, csv_path, wires, places, layers, derate, failures, worst_coun
         failures.append(f"{net}: no drawn shape under {text}")
     if len(unmatched) > 10:
         failures.append(f"{net}: {len(unmatched) - 10} more segments without a drawn shape")
-    return rows, counts, worst, len(unmatched), heapq.nlargest(worst_count, pieces, key=lambda piece: piece[0])
+    return rows, counts, worst, len(unmatched), heapq.nlargest(worst_count, pieces, key=lambda piece: piece[0]), \
+        worst_inside
 
 
 def main():
@@ -545,6 +552,8 @@ def main():
     parser.add_argument("--derate", type=float, default=0.6)
     parser.add_argument("--limit-pct", type=float, default=70.0)
     parser.add_argument("--worst", type=int, default=0, metavar="N", help="list the N worst pieces of each net")
+    parser.add_argument("--inside", action="append", default=[], metavar="INSTANCE",
+                        help="also give the worst via of each layer within this macro's outline, once an instance")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     if arguments.worst < 0:
@@ -590,6 +599,16 @@ def main():
         if missing:
             raise CheckError(f"no LEF given for {', '.join(missing)}")
 
+        outlines = {}
+        for name in arguments.inside:
+            if name not in components:
+                raise CheckError(f"{arguments.def_file}: no placed macro {name}")
+            master, (x, y), orientation = components[name]
+            width, height = macros[master]["size"]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            outlines[name] = (x, y, x + width, y + height)
+
         lines.append(f"Current density of {arguments.def_file}")
         lines.append(f"limit: {arguments.limit_pct:g}% of {arguments.derate:g} times the technology LEF's "
                      f"DCCURRENTDENSITY AVERAGE ({arguments.tech_lef})")
@@ -600,8 +619,8 @@ def main():
             progress(f"{net}: matching {path}")
             wires, places = net_shapes(nets[net], scale, layers, vias, lef_vias, macros, components,
                                        arguments.def_file)
-            rows, counts, worst, unmatched, worst_pieces = check_net(net, path, wires, places, layers, arguments.derate,
-                                                                    failures, arguments.worst)
+            rows, counts, worst, unmatched, worst_pieces, worst_inside = check_net(
+                net, path, wires, places, layers, arguments.derate, failures, arguments.worst, outlines)
             lines.append(f"{net}: {rows} segments from {path}, {unmatched} without a drawn shape")
             lines.append(f"  {'layer':<10} {'pieces':>7} {'worst %':>8} {'density':>16} {'current mA':>11}  place")
             for layer in sorted(worst, key=lambda name: layers[name]["order"]):
@@ -612,6 +631,18 @@ def main():
                 if percent > arguments.limit_pct:
                     failures.append(f"{net}: {layer} at {percent:.2f}% of the derated limit, {place}")
             lines.append("")
+
+            # worst vias within the named macros
+            for name in arguments.inside:
+                found = sorted((key for key in worst_inside if key[0] == name), key=lambda key: layers[key[1]]["order"])
+                if not found:
+                    failures.append(f"{net}: no via with current within {name}")
+                    continue
+                lines.append(f"{net}: worst via of each layer within {name}")
+                for key in found:
+                    percent, density, current, place = worst_inside[key]
+                    lines.append(f"  {key[1]:<10} {percent:>7.2f}% {density:>9.5f} mA/cut {current * 1e3:>11.5f}  {place}")
+                lines.append("")
 
             # worst pieces over all layers
             if worst_pieces:

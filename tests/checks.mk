@@ -95,6 +95,7 @@ CURRENT_DENSITY_TOP_VIEWS = --def build/flow/pid_top/final/pid_top.def --tech-le
 current-density-top:
 	python3 scripts/check_current_density.py $(CURRENT_DENSITY_TOP_VIEWS) \
 	  --current VDD=$(CURRENT_DENSITY_TOP_RUN)/ir/VDD.current.csv --current VSS=$(CURRENT_DENSITY_TOP_RUN)/ir/VSS.current.csv \
+	  --inside u_reorder_a.u_macro --inside u_reorder_b.u_macro \
 	  --report $(CURRENT_DENSITY_OUT)/pid_top.txt
 
 # The check must fail on a limit of 10%, on currents six times as high (the worst piece is near 13%),
