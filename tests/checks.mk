@@ -183,7 +183,7 @@ netlist-bist-bad:
 
 # Strict antenna rules on the routed top
 
-.PHONY: antenna-strict-top antenna-strict-top-bad
+.PHONY: antenna-strict-top antenna-strict-top-bad antenna-ratios-top
 
 ANTENNA_OUT := build/antenna_top
 ANTENNA_GDS ?= build/flow/pid_top/final/pid_top.gds
@@ -228,6 +228,28 @@ antenna-strict-top:
 	fi
 	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_REPORT) $(ANTENNA_VIEWS) \
 	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_REPORT:.lyrdb=.txt)
+
+# the worst strict antenna ratio of each net class over 50 (metal) and 5 (via)
+# A marker names only a net over the deck's limits, so the deck runs again with the kit's Ant.b and
+# Ant.d lowered in a run-time copy of its rule values, and the summary lists the worst of each class.
+ANTENNA_RATIOS_OUT := $(ANTENNA_OUT)/ratios
+ANTENNA_RATIOS_REPORT := $(ANTENNA_RATIOS_OUT)/pid_top.lyrdb
+
+antenna-ratios-top: antenna-strict-top
+	mkdir -p $(ANTENNA_RATIOS_OUT)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); values = rules["drc_rules"]; \
+	  assert values["Ant_b"] == 200.0 and values["Ant_d"] == 20.0, "unexpected Ant_b or Ant_d"; \
+	  values["Ant_b"] = 50.0; values["Ant_d"] = 5.0; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $(ANTENNA_KIT_DECKS)/sg13g2_tech_default.json $(ANTENNA_RATIOS_OUT)/rules_50.json
+	start=$$(date +%s); \
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=pid_top \
+	  -rd drc_json_default=$(abspath $(ANTENNA_RATIOS_OUT))/rules_50.json \
+	  -rd report=$(abspath $(ANTENNA_RATIOS_REPORT)) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_RATIOS_OUT)/pid_top.log 2>&1 \
+	  || { tail -20 $(ANTENNA_RATIOS_OUT)/pid_top.log; exit 1; }; \
+	echo "antenna: klayout at 50 and 5 took $$(( $$(date +%s) - start )) s"
+	grep -q "Loaded default DRC rules values from $(abspath $(ANTENNA_RATIOS_OUT))/rules_50.json" $(ANTENNA_RATIOS_OUT)/pid_top.log
+	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_RATIOS_REPORT) $(ANTENNA_VIEWS) \
+	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_RATIOS_OUT)/pid_top.txt
 
 # The summary must fail on a marker of 250 placed on the gate of the first sg13g2_inv_1 that stands
 # upright, on a marker at a corner of the die outside the core, on a cut report and on a missing one.
