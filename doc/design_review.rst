@@ -285,3 +285,66 @@ Cases found in reading the first full pass (runs ``r13`` and ``t14``).
        with where the slice's worst hold paths are and what sets them.
      - runs ``r18`` and ``t21`` (records *Slice to GDS and sign-off* and
        *Top to GDS and sign-off*)
+
+Release 1.1 cases
+-----------------
+
+Cases found in reading the plan for release 1.1, the top on a smaller outline
+with a pin plan, against the requirements and the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The reorder buffers turned R90 in a column of about 210 um take
+       199.34 um with their halos, so nothing passes them north to south, and
+       each 635.6 um span between two skid regions holds a channel mouth that
+       a 424.64 um buffer would cover. About 150 nets of ``u_slice0`` would be
+       left 16 to 77 vertical tracks on Metal2 and Metal4.
+     - high
+     - The buffers stay flat, side by side in a band south of ``u_slice0``,
+       and the column's width follows from its vertical demand at global
+       route.
+     - the top's floorplan check, which holds both buffers MX, south of
+       ``u_slice0`` and within its width; the global route of run ``t36``:
+       395 tracks of overflow in all and no gcell over 100%, the busiest cut
+       of the column 424 nets (``make column-demand``, *Physical plan*,
+       section Top floorplan)
+   * - D2
+     - The settings gave the supply taps as fractions of the die width, so a
+       die of 1,850 um would move them to 370, 925 and 1,480 um north and 555
+       and 1,295 um south, off the chip's grid.
+     - medium
+     - The taps are set at absolute x (north 440, 1,100 and 1,760 um, south
+       660 and 1,540 um), and only the north taps' y follows the height.
+     - the top's floorplan check against the taps file, seen failing on a
+       VDD tap moved 10 um in x (``check-floorplan-top-bad``), and the tap
+       corridor check on the filled GDS (``make tap-access``), runs ``t36``
+       and the release run
+   * - D3
+     - A buffer turned R90 has its Metal4 supply bars east to west, as the
+       Metal5 straps run, so no strap crosses them, and the ``VDD!`` bars may
+       meet no TopMetal1 strap.
+     - medium
+     - None needed: resolved by D1, the buffers keep the orientation of
+       release 1.0 and its Metal5 straps across their Metal4 pins.
+     - the current density check of the top, which reports the Via4 cuts
+       onto the buffers' supply pins (``make current-density-top``, release
+       run)
+   * - D4
+     - A narrower column holds fewer of the TopMetal1 straps that carry the
+       vertical feed to the middle slices.
+     - low
+     - The column keeps one pair, at its east edge, since each strap's via
+       stacks close Metal2 and Metal4 tracks that its routes need; the west
+       pair and the eight pairs over the slices stay. The power grid section
+       of *Physical plan* gives the count and the drop against the top's
+       share.
+     - the top's static drop report at the peak workload and at 1.25 times
+       it (``make ir-report``, release run)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``pid_top`` is a hard macro of 2,200 x 3,501.28 um for the receive chip. It
+``pid_top`` is a hard macro of 1,850 x 3,729.28 um for the receive chip. It
 contains the four hardened ``pid_slice`` blocks, the two reorder buffers and
 the top's own logic. The chip routes nothing over it but the wires to its
 supply taps. The beamformer's four lines enter on the west edge and results
@@ -24,7 +24,7 @@ Placing the block
    * - Item
      - Value
    * - Outline
-     - 2,200 x 3,501.28 um (7,702,800 um2)
+     - 1,850 x 3,729.28 um (6,899,168 um2)
    * - Origin
      - south-west corner of the outline, (0, 0) in the LEF and in the GDS
    * - Rows
@@ -47,8 +47,8 @@ Every pin is centred on a track of the block's grid, counted from its origin.
 The north pins sit at multiples of 0.48 um in x (the Metal2 and Metal4 pitch)
 and the west and east pins at multiples of 0.42 um in y (the Metal3 pitch).
 Place the origin so that these positions fall on your tracks. The outline is
-not a whole number of pitches (2,200 um is 4,583 pitches of 0.48 um and
-0.16 um more, and 3,501.28 um is 8,336 pitches of 0.42 um and 0.16 um more), so
+not a whole number of pitches (1,850 um is 3,854 pitches of 0.48 um and
+0.08 um more, and 3,729.28 um is 8,879 pitches of 0.42 um and 0.10 um more), so
 a mirrored axis moves the grid of the origin. With ``k`` any integer and both
 coordinates counted from the origin of your Metal2 to Metal4 tracks:
 
@@ -63,13 +63,13 @@ coordinates counted from the origin of your Metal2 to Metal4 tracks:
      - 0.42 k
    * - MX
      - 0.48 k
-     - 0.42 k + 0.26
+     - 0.42 k + 0.32
    * - MY
-     - 0.48 k + 0.32
+     - 0.48 k + 0.40
      - 0.42 k
    * - R180
-     - 0.48 k + 0.32
-     - 0.42 k + 0.26
+     - 0.48 k + 0.40
+     - 0.42 k + 0.32
 
 Pins
 ----
@@ -87,26 +87,33 @@ edge has none.
    * - West
      - Metal3
      - 152
-     - ``iqN_*`` of the four lines, in four groups of 38 at a pitch of 4.2 um,
-       each level with its own slice's IQ pins
+     - ``iqN_*`` of the four lines, in four rows of 38 at a pitch of 4.2 um
+       from y = 479.64, 1,345.26, 2,210.88 and 3,076.50 um, each level with
+       its own slice's IQ pins: ``iqN_valid``, ``iqN_ready``, ``iqN_first``,
+       ``iqN_pol``, ``iqN_line[0:1]``, ``iqN_data[0:31]`` from the south
    * - East
      - Metal3
      - 35
-     - ``m_axis_*``, between the two reorder buffers (y 296.94 to 440.58 um)
+     - ``m_axis_tdata[0:31]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready`` from the south, at 4.2 um from y = 60.06 to
+       202.86 um, beside the reorder logic
    * - North
      - Metal4
      - 3
-     - ``clk``, ``pclk`` and ``tck`` at x = 1,704, 1,728 and 1,752 um
+     - ``clk``, ``pclk`` and ``tck`` at x = 1,560, 1,584 and 1,608 um
    * - North
      - Metal2
      - 113
-     - APB, TAP, scan, ``rst_n``, ``presetn`` and ``trst_n``, x 980.64 to
-       2,082.72 um
+     - ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``, ``rst_n``,
+       ``presetn``, the TAP, ``s_apb_paddr[0:15]``, ``s_apb_pwdata[0:31]``,
+       ``s_apb_prdata[0:31]`` and the APB controls from the west, at 1.92 um
+       from x = 1,624.32 to 1,839.36 um, over the east column
 
-The place of every pin is given by the pin order file, committed as
-``flow/pid_top/pin_order.txt`` (``flow/pid_slice/pin_order.txt`` for the slice)
-and handed over as ``pid_top_pin_order.txt``. It was written once from the
-frozen layout by ``scripts/write_pin_order.py``. Each row holds the pins of one layer
+The place of every pin is given by the pin plan, written by hand and committed
+as ``flow/pid_top/pin_order.txt`` (``flow/pid_slice/pin_order.txt`` for the
+slice), and handed over as ``pid_top_pin_order.txt``. Every bus is in bit order
+along one edge, with its controls at one end, so your routes from the
+beamformer and to the result sink need not cross. Each row holds the pins of one layer
 and size along one edge at one pitch. A row gives the edge, the layer, the
 offset of its first pin's centre in um from the die's south-west corner along
 that edge, the pitch, and the pin's width along the edge and depth into the
@@ -115,14 +122,19 @@ written ``name[a:b]``. For example, the clock pins are one row:
 
 .. code-block:: text
 
-   row north Metal4 offset 1704.000 pitch 24.000 width 0.200 depth 0.720
+   row north Metal4 offset 1560.000 pitch 24.000 width 0.200 depth 0.720
      clk
      pclk
      tck
 
 The pin scripts of the flow place every pin from this file, and the floorplan
-check fails when a placed pin differs from it, so the file, the LEF and the
-GDS agree.
+check fails when a placed pin differs from it or a bus is out of bit order, so
+the file, the LEF and the GDS agree. The stream pins are ten tracks apart
+(4.2 um on Metal3), which leaves room for your via stack beside each pin and a
+wire at twice the default width. The 113 north signals are four tracks apart
+(1.92 um), so that all of them stand over the block's east column, where their
+logic is; each still has its own track and a free track on either side of its
+via.
 
 Layers, halo and keep-out
 -------------------------

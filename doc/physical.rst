@@ -45,14 +45,6 @@ the east edge at mid-height, and configuration, test, clock and reset pins sit
 on the north edge east of ``u_bank_b``, nearest the top's logic. No signal has
 to cross a macro.
 
-Every pin of both levels is placed from a committed pin order file
-(``flow/pid_slice/pin_order.txt``, ``flow/pid_top/pin_order.txt``), which
-lists the ports in order along each edge with layer, offset, pitch and size.
-The files were written once from the routed layouts of runs ``r18`` and
-``t21`` by ``scripts/write_pin_order.py``, and the floorplan checks fail on any
-pin that differs from them. The top's IQ pins sit level with the slices' own,
-so a change to the slice's order needs the same change in the top's file.
-
 Utilization counts cells and macros over the core, on the final placed
 design. The south edge holds ``u_bank_a`` and ``u_coef`` side by side (1,569 um
 plus a halo between them), which fixes the die width at 1,640 um (core
@@ -85,25 +77,154 @@ Top floorplan
 
 The four slices are stacked on the west side of the top, ``u_slice0`` at the
 south, all R0, so each slice's north pins open into the channel above it. The
-top's logic, the skid buffers and the two reorder buffers form a column east
-of the slices. The reorder buffers (416.64 x 191.34 um each) sit at the south
-end of that column, ``u_reorder_a`` MX below ``u_reorder_b`` R0, with a band of
-240 um between them for their pins, the logic at those pins and the result
-port. Each skid buffer is held in a region of 85 x 230 um beside its slice's
-result pins.
+two reorder buffers (416.64 x 191.34 um each) lie side by side in a band south
+of ``u_slice0``, both MX with their pins up, ``u_reorder_b`` flush with the
+slice's east edge and ``u_reorder_a`` west of it, 8 um apart. Their read
+capture registers stand in the rows between their pins and the slice. A column
+east of the slices holds the skid buffers, the top's logic and every wire that
+runs north or south, and each skid buffer is held in a region of 85 x 230 um
+beside its slice's result pins.
 
 .. code-block:: text
 
-   width  = 40 (west edge, IQ pins and the west strap) + 1,640 + 520 (east column) = 2,200 um
-   height = 30 (south band) + 4 x 827.82 + 3 x 40 (channels) + 40 (north band)     = 3,501.28 um
-   core   = die less 10 um on every side
+   width  = 40 (west edge, IQ pins and the west strap) + 1,640 + 170 (east column) = 1,850 um
+   height = 260.82 (band) + 3 x 865.62 (slice pitch) + 827.82 + 43.78 (north band)   = 3,729.28 um
+   band   = 11.34 (core edge, on a row) + 191.34 (buffers) + 58.14 (rows to u_slice0)
+   core   = die less 10 um on every side, snapped to the rows and sites
 
-The east column's width follows from the reorder buffers and the skid regions,
-not from its cell area: the top's 5,091 cells take 202,880 um2, about 12% of
-the column. Counting the slices and the reorder buffers as macros, the top's
-utilization is 76.4% of the core (run ``t12``). The slices are placed on the
-row grid, so each channel, measured by the floorplan check as the gap between
-two slices' outlines, is 37.80 um against the limit of 40 um.
+The die is 6,899,168 um2, 10.4% under release 1.0's 2,200 x 3,501.28 um
+(7,702,800 um2), against the target of at most 6,900,000 um2. The north band
+is one row taller than the 40 um that global routing asked for, because the
+trunk of ``clk`` to ``u_slice3`` runs along it at twice the default spacing
+between the via stacks of the TopMetal1 straps over the slices, and with 40 um
+the router took 35 um of it down to Metal3 (run ``t35``), off the trunk's
+layers.
+
+The buffers stay flat in the band because turned R90 in the column they would
+block it. A turned buffer with its halos is 199 um wide, so in a column of
+about 200 um nothing passes it north to south, and each span between two skid
+regions holds a channel mouth that a 424.64 um buffer with halos would cover.
+Over a buffer only Metal5 is free, and it runs east to west, so a buffer also
+gives no north to south route.
+
+The column's width follows from its vertical routing demand at global route.
+Only Metal2 and Metal4 run north to south there. ``scripts/column_demand.py``
+counts the nets whose global routes cross each horizontal cut of the column on
+those layers (``make column-demand``). In run ``t36`` the busiest cut is at
+y = 2,350 um, beside ``u_skid2``, between the results of ``u_slice2`` and
+``u_slice3`` that come down to the band and the configuration, test and BIST
+nets of the lower slices that go down from the north:
+
+.. code-block:: text
+
+   y (um)  Metal2  Metal4  nets         y (um)  Metal2  Metal4  nets
+    650.0      91     107   198         2150.0     173     249   422
+   1150.0     115     161   276         2350.0     170     254   424
+   1650.0     186     232   418         3150.0     142     194   336
+
+The counts include the skid buffers' own local nets. A column of 160 um of
+core holds 333 tracks a layer, and the one TopMetal1 pair at its east edge
+closes about 42 of them on each layer through its via stacks to Metal1. The column
+of 170 um (160 um of core) left global routing with 395 tracks of overflow in
+total in run ``t36`` (93 in ``t35``), against 978 in release 1.0, and no gcell
+above 100% of what detailed routing can fill; it routed with no violation. The band's rows are 58.14 um
+tall because every wire to the buffers' pins, which are spread over their full
+width, runs east to west along it: with 35 um there global routing overflowed
+by 2,135 tracks along the band, and the area above the buffers gives those
+wires no way down to a Metal5 track over them.
+
+The top's logic is kept in the column by soft placement blockages over the
+channels, the north band over the slices and the band west of the reorder
+buffers. Left free, the placer spread the test access port and the reorder
+logic over those rows, the skid buffers' registers were clocked 5.4 to 5.7 ns
+after the port, and their paths to the reorder logic missed setup by 0.43 ns
+at global route (run ``t29``). With the blockages the tree of ``clk`` reaches
+its registers at 1.76 to 3.96 ns, the slices' clock pins included (run
+``t30``). The blockages are soft, so the repair
+buffers and the antenna diodes beside the slices' pins are still legalized
+into them.
+
+Counting the slices and the reorder buffers as macros, the top's utilization
+is 85.7% of the core (run ``t35``, the same cells in ``t36``). The slices are placed on the row grid, so
+each channel, measured by the floorplan check as the gap between two slices'
+outlines, is 37.80 um against the limit of 40 um.
+
+Pin plan
+--------
+
+Both levels place every pin from a pin plan written by hand
+(``flow/pid_slice/pin_order.txt``, ``flow/pid_top/pin_order.txt``). Each row
+gives an edge, a layer, the first pin's offset from the die's south-west
+corner, one pitch and the pin size, then the ports in order, with buses as
+``name[a:b]``. The floorplan checks fail on any pin that differs from the
+plan and on any bus whose bits are not in order along one edge, and each was
+seen to fail on a copy with one pin moved and on one with two bits swapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - Layer and pitch
+     - Order, rising offset
+   * - slice west, from 218.82 um
+     - Metal3, 4.2 um
+     - ``iq_valid``, ``iq_ready``, ``iq_first``, ``iq_pol``,
+       ``iq_line[0:1]``, ``iq_data[0:31]``
+   * - slice east, from 288.96 um
+     - Metal3, 4.2 um
+     - ``res_power[0:31]``, ``res_velocity[0:7]``, ``res_cutoff[0:3]``,
+       ``res_gate[0:6]``, ``res_line[0:1]``, ``res_ensemble[0:1]``,
+       ``res_ready``, ``res_valid``
+   * - slice north, from 944.16 um
+     - Metal2, 4.8 um
+     - ``bist_start``, ``bist_done``, ``bist_fail[0:2]``, ``ensemble_wait``,
+       ``ensemble_start``
+   * - slice north, at 977.76 um
+     - Metal4
+     - ``clk``
+   * - slice north, from 982.56 um
+     - Metal2, 4.8 um
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0:1]``,
+       ``scan_out[0:1]``, ``cfg_valid``, ``cfg_ready``, ``cfg_write``,
+       ``cfg_addr[0:9]``, ``cfg_wdata[0:31]``, ``cfg_rvalid``, ``cfg_error``,
+       ``cfg_rdata[0:31]``
+   * - top west, four rows from 479.64, 1,345.26, 2,210.88 and 3,076.50 um
+     - Metal3, 4.2 um
+     - as the slice's west row, ``iqN_`` for ``u_sliceN``
+   * - top east, from 60.06 um
+     - Metal3, 4.2 um
+     - ``m_axis_tdata[0:31]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+   * - top north, from 1,560 um
+     - Metal4, 24 um
+     - ``clk``, ``pclk``, ``tck``
+   * - top north, from 1,624.32 um
+     - Metal2, 1.92 um
+     - ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``, ``rst_n``,
+       ``presetn``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
+       ``s_apb_paddr[0:15]``, ``s_apb_pwdata[0:31]``, ``s_apb_prdata[0:31]``,
+       ``s_apb_psel``, ``s_apb_penable``, ``s_apb_pwrite``, ``s_apb_pready``,
+       ``s_apb_pslverr``
+
+Each slice row keeps the span that the I/O placer gave it in release 1.0, so
+the logic behind the pins did not move, and each control sits at the end of
+its bus where the placer had put most of that interface's controls. Each top
+IQ row is the slice's row moved up by its slice's place (260.82 + 865.62 x N
+um), so every IQ pin of the top is level with its slice pin, which the top's
+floorplan check also holds within 1 um.
+
+Every pin is on a routing track: Metal2 and Metal4 pins on the 0.48 um grid in
+x, Metal3 pins on the 0.42 um grid in y. The stream and slice rows are at ten
+tracks a pin (4.2 um on Metal3, 4.8 um on Metal2), which leaves a router that
+comes from outside room for a via stack beside each pin and a wire at twice
+the default width, with the next pin's tracks free. The top's 113 north
+signals are at four tracks a pin (1.92 um), so that all of them stand over the
+east column, where their logic is; spread at ten tracks they took 540 um of
+the north band, and the horizontal wires from the pins to the column
+overflowed global routing there (run ``t27``). Four tracks still give each pin
+its own track and one free track on either side of its via. The top's clocks
+are 24 um apart on Metal4, as their trunks are routed at twice the default
+width and spacing.
 
 Memory timing budget
 --------------------
@@ -173,20 +294,35 @@ from five taps a rail on TopMetal2: three on the north edge and two on the
 south.
 
 The vertical feed at the top runs in top-owned TopMetal1 straps, 10 um wide:
-one pair along the west edge, eight pairs in the east column, and eight over the
-slices. A slice has nothing on TopMetal1 but its own supply pins, 4 um wide
-at a pitch of 50.4 um, so the straps over the slices are placed in the gaps
-between those pins and run the full height of the die. They are also the
-supply of the rows in the channels between the slices. Without them the
-Metal1 rails of a channel are fed only from its ends, and a cell 700 um from
-the east column saw a drop of about 11% in a drop analysis of the placed top.
-Widening the east column's straps to 20 um instead was tried and overflowed
-global routing, because their via stacks down to Metal1 block the routing
-layers under them.
+one pair along the west edge, one pair at the east edge of the east column, and
+eight over the slices, ten pairs in all against seventeen in release 1.0. A
+slice has nothing on TopMetal1 but its own supply pins, 4 um wide at a pitch of
+50.4 um, so the straps over the slices are placed in the gaps between those
+pins and run the full height of the die, across the band of the reorder
+buffers too, whose Metal5 straps they join. They are also the supply of the
+rows in the channels between the slices. Without them the Metal1 rails of a
+channel are fed only from its ends, and a cell 700 um from the east column saw
+a drop of about 11% in a drop analysis of the placed top.
+
+The east column of release 1.1 keeps one pair where release 1.0 had eight.
+Each strap drops to the Metal1 rails through via stacks that close Metal2 and
+Metal4 under its whole width, and those are the only layers that run north to
+south in the column: three pairs cost it about 125 of its 333 tracks a layer,
+and its global route overflowed by 6,451 tracks (run ``t27``). The one pair
+stands at the column's east edge, so that the TopMetal2 straps reach past the
+north tap at x = 1,760 um to a TopMetal1 strap; with the pair at the column's
+west edge, pdngen ended the TopMetal2 straps there and the tap was left on a
+piece joined to nothing (run ``t28``, PSM-0069). The drop against the top's
+share with these ten pairs is given below (section Static drop).
+Widening the east column's straps to 20 um instead was tried in release 1.0
+and overflowed global routing, for the same reason.
 
 The TopMetal2 straps come in pairs of 10 um with 3 um between them, at a pitch
 that puts the outer pairs at the north and south edges of the core. The taps
-sit on those outer pairs:
+sit on those outer pairs. The chip's grid is planned on the taps' x, so the
+settings give them as absolute positions (``TAPS_NORTH``, ``TAPS_SOUTH``), the
+same on the narrower die of release 1.1 as in 1.0, and only the north taps'
+y follows the die height:
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +331,15 @@ sit on those outer pairs:
      - North edge (x, y in um)
      - South edge (x, y in um)
    * - VDD
-     - (440, 3477.74), (1100, 3477.74), (1760, 3477.74)
+     - (440, 3704.62), (1100, 3704.62), (1760, 3704.62)
      - (660, 25.34), (1540, 25.34)
    * - VSS
-     - (440, 3464.74), (1100, 3464.74), (1760, 3464.74)
+     - (440, 3691.62), (1100, 3691.62), (1760, 3691.62)
      - (660, 12.34), (1540, 12.34)
+
+The top's floorplan check holds every tap to ``signoff/pid_top.taps.toml`` and
+fails on a tap moved in x (``check-floorplan-top-bad`` moves the VDD tap at
+x = 1,100 um by 10 um).
 
 The static drop limit is 2% at 1.25 times the peak workload's power. Drop
 scales with current, so at the workload's own power the total is 1.6%, shared

@@ -146,3 +146,57 @@ are the worst ratios over 50 only. The strict deck counts only a diffusion of
 more than 0.16 um2 (the kit's smallest diode, Ant.g) as protection, so a net
 whose drains are all smaller is judged as if it had no driver. The deck's
 other rules (Ant.a, Ant.c, Ant.g to Ant.i) gave no marker either.
+
+Release 1.1 (run ``t35``)
+-------------------------
+
+The routing of the top changed with its outline, so the strict deck ran again
+on the routed top of run ``t35`` (GDS sha256 ``3cdfcffdc0e3...``), in 687 s
+(``make antenna-strict-top``): 0 markers, so no net of any class is over the
+kit's limits. The run at 50 and 5 is now a target of its own
+(``make antenna-ratios-top``), which writes the lowered copy of the kit's rule
+values at run time and checks that the deck read it. It gave 12,222 markers:
+9,105 on top nets, 3,093 in the slice's own cell and 24 in the SRAMs' own
+cells. No net of any class reached a via ratio of 5.
+
+.. code-block:: text
+
+   class                                     markers  nets  worst metal  net                                worst via  net
+   (a) top nets into slice inputs                400    46        190.6  net5536                                  < 5  -
+   (b) top nets driven by slice outputs          558    53        195.8  _00431_                                  < 5  -
+   (c) top-only nets                            7881   604        199.7  net4611                                  < 5  -
+   (d) clock nets (clk, pclk, tck trees)         266    19        185.4  clknet_31_12_0_clk                       < 5  -
+   Markers on the slice's own nets (each stands for all four slices): 3093 on 276 nets, worst 195.9 on pid_slice/net3119
+   Markers in the SRAMs' own layouts: 24 on 2 SRAMs, worst 122.0 on RM_IHPSG13_1P_512x64_c2_bm_bist
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Worst metal ratio, 1.0 (``t16``)
+     - Worst metal ratio, 1.1 (``t35``)
+   * - (a) top nets into slice inputs
+     - 172.9
+     - 190.6 (the IQ port nets ``net5534`` to ``net5536``, ``net1396``, ``net2476``
+       into each slice)
+   * - (b) top nets driven by slice outputs
+     - 197.6
+     - 195.8 (``_00430_``, ``_00431_``)
+   * - (c) top-only nets
+     - 199.3
+     - 199.7 (``net4611``, on Metal3)
+   * - (d) clock nets
+     - 155.3
+     - 185.4
+   * - slice's own nets
+     - 196.2
+     - 195.9
+   * - SRAMs' own layouts
+     - 122.0
+     - 122.0
+
+The worst top-only net is within 0.15% of the limit of 200, and classes (a)
+and (d) came nearer to it than in release 1.0, as the narrower column lengthens
+the runs on Metal3 and Metal4 ahead of the first diffusion. Every net passes the
+kit's limit and the bar of 220. A change of the top's routing needs both
+targets again.

@@ -310,3 +310,103 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`release`
+   * - r22
+     - ``pid_slice``
+     - release 1.1: pin plan and hold margin 0.18 ns, to GDS, whole sign-off in the working build: SIGNOFF PASS
+     - +1.008
+     - 0
+     - +0.093
+     - -
+     - 0
+     - 356,693
+     - :doc:`outline_1_1`
+   * - t27
+     - ``pid_top``
+     - release 1.1 outline, 1,850 x 3,716.60 um, three TopMetal1 pairs in the column, to global route
+     - +0.060
+     - -
+     - +0.078
+     - 6,451
+     - -
+     - -
+     - :doc:`outline_1_1`
+   * - t28
+     - ``pid_top``
+     - one TopMetal1 pair at the column's east edge, north signals over the column, to global route
+     - -0.008
+     - -
+     - +0.095
+     - 2,135
+     - -
+     - -
+     - :doc:`outline_1_1`
+   * - t29
+     - ``pid_top``
+     - ``u_slice0`` 260.82 um up, north band 40 um, to global route
+     - -0.433
+     - -
+     - +0.086
+     - 412
+     - -
+     - -
+     - :doc:`outline_1_1`
+   * - t30
+     - ``pid_top``
+     - soft blockages over the channels and the free band, to GDS
+     - +1.095 (routed, flow timing)
+     - 0
+     - -0.026
+     - 93
+     - 0
+     - -
+     - :doc:`outline_1_1`
+   * - t31
+     - ``pid_top``
+     - hold repaired with the fast corner alone, routed
+     - +0.915 (routed, flow timing)
+     - 0
+     - -0.041
+     - 93
+     - 0
+     - -
+     - :doc:`outline_1_1`
+   * - t32
+     - ``pid_top``
+     - hold repaired one corner a session, inputs into the slices 0.15 ns early, routed
+     - +1.080 (routed, flow timing)
+     - 0
+     - +0.022
+     - 93
+     - 0
+     - -
+     - :doc:`outline_1_1`
+   * - t33
+     - ``pid_top``
+     - as ``t32`` with a hold margin of 0.15 ns, stopped at global route
+     - -6.241
+     - -
+     - +0.119
+     - 93
+     - -
+     - -
+     - :doc:`outline_1_1`
+   * - t34
+     - ``pid_top``
+     - both corners again, margin 0.15 ns, inputs 0.2 ns early, routed
+     - +0.905 (routed, flow timing)
+     - 0
+     - +0.008 (slow -0.055)
+     - 93
+     - 0
+     - -
+     - :doc:`outline_1_1`
+   * - t35
+     - ``pid_top``
+     - margin 0.1 ns, 0.2 ns more hold uncertainty at the slices' and buffers' clock pins, to GDS, whole sign-off in the working build: all checks pass but ``record``, renewed
+     - +1.019
+     - 0
+     - +0.095
+     - 93
+     - 0
+     - 211,113
+     - :doc:`outline_1_1`

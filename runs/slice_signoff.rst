@@ -164,3 +164,111 @@ to ``r18``'s and its GDS equal in content (KLayout's layout compare; the files
 differ only in their time stamps); every figure is the same, and the verdict
 is SIGNOFF PASS with 29 checks passed (the lock check was not applicable in
 that checkout, which had no locked copy beside it).
+
+Release 1.1 (runs ``r22`` and ``r23``)
+--------------------------------------
+
+Run ``r22`` laid the slice out again on its unchanged outline with the pin plan
+of release 1.1 (:doc:`../doc/physical`, Pin plan) and a hold margin of
+0.18 ns, and ran the whole sign-off in the working build: SIGNOFF PASS with 30
+checks passed. Run ``r23`` is the slice's part of the release run
+(:doc:`release_1_1`).
+
+.. code-block:: text
+
+   figures: synth_cells=18286 die_area_um2=1.3576e+06 core_area_um2=1.3248e+06 cell_area_um2=3.5669e+05
+     wire_length_um=1.0483e+06 power_mw=21.016 period_ns=8.51 setup_slack_ns=1.0083 hold_slack_ns=0.092994
+   SIGNOFF PASS pid_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The five worst endpoints of ``func`` at the binding corners
+(``timing/func/CORNER/sta.tsv``):
+
+.. code-block:: text
+
+   slow, setup
+   slack  max  setup  0  1.008259  u_velocity.y_q[17]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  1.011755  u_velocity.y_q[26]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  1.022343  u_velocity.y_q[11]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  1.034667  u_velocity.y_q[23]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  1.087125  u_velocity.y_q[20]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   fast, hold
+   slack  min  hold   0  0.092994  u_bank_b.u_macro/A_DIN[58]       u_corner_turn.write_data_q[26]$_DFFE_PP_/Q
+   slack  min  hold   0  0.095613  u_bank_b.u_macro/A_DIN[26]       u_corner_turn.write_data_q[26]$_DFFE_PP_/Q
+   slack  min  hold   0  0.097672  u_coef.u_macro/A_DIN[38]         u_fetch.data_q[6]$_DFFE_PP_/Q
+   slack  min  hold   0  0.103580  u_bank_a.u_macro/A_DIN[14]       u_corner_turn.write_data_q[14]$_DFFE_PP_/Q
+   slack  min  hold   0  0.106004  u_coef.u_macro/A_DIN[3]          u_fetch.data_q[3]$_DFFE_PP_/Q
+
+The worst hold paths still end at the SRAMs' data inputs, now 0.07 ns further
+from the limit than in release 1.0: the repair adds delay up to 0.18 ns
+beyond the 50 ps uncertainty on the global routes, and about half of that
+margin stays once routed and extracted. ``shift`` keeps 15.47 ns of setup and
+0.109 ns of hold (``ensemble_start`` into ``u_corner_turn``).
+
+Hold in the flow's stage report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage's report (``flow/scripts/stage_timing.tcl``) times the routed
+slice with the layout's merged constraints, in which ``scan_en`` and the BIST
+enable are free, and with both corners loaded in one session. In release 1.0
+(``r18``) it gave hold -0.013 ns on two paths, ``cfg_wdata[17]`` into
+``u_config.wdata_q[17]`` and ``scan_in[1]`` into the scan input of
+``u_lanes.samples_q[185]``; in ``r22`` it gives +0.028 ns on the second. Both
+start at an input port, whose budget counts from the tree's reference
+register. With both corners loaded that register's latency is the slow
+corner's, so the report sets the port's fast-corner arrival too late and its
+hold too small, while sign-off loads one corner a session, as the chip's
+timing does. Sign-off's figures for the same endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stage report, ``r18``
+     - Sign-off, ``r21``
+     - Stage report, ``r22``
+     - Sign-off, ``r22``
+   * - ``cfg_wdata[17]`` to ``u_config.wdata_q[17]/D`` (``func``)
+     - -0.013
+     - +0.049
+     - above +0.065
+     - +0.163
+   * - ``scan_in[1]`` to ``u_lanes.samples_q[185]/SCD`` (``shift``)
+     - -0.013
+     - +0.075
+     - +0.028
+     - +0.119
+
+Sign-off's figure is the one that counts, because it times each mode with its
+own case analysis and port budgets, one corner at a time, and the views and
+standalone SDC files of the hand-off are read back against it. The stage
+report stays as a quick guide between runs.
+
+What sign-off's equivalence leaves to random simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``equiv`` check proves the final netlist equal to the synthesized
+one at every point (2,688 of 2,688 registers' next states, 97 outputs, 850
+macro inputs). Its ``rtl`` check against the RTL is not a full proof: in
+``r22`` it proved 2,468 of the 2,689 registers' next states, every output,
+every clock and reset and every macro input, and left 221 of its 9,004
+compare points undecided, which it judged by 64 random runs of 20,000 cycles
+with no difference. In release 1.0 (``r21``) it left 195. The undecided
+points are the upper bits of the lanes' products (``product_i_q``,
+``product_q_q``, 112 points), of the velocity estimator's two products (56),
+of the power squares (46), four bits of ``u_smoother.cutoff_q`` and three of
+the CORDIC's ``x_q`` and ``y_q`` (``build/signoff/pid_slice/rtl/points.txt``).
+
+.. code-block:: text
+
+   2468 of 2689 registers' next states proved equal to the RTL
+   0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 221 of 9004 compare points rest on 20000 random cycles
+     (u_lanes.g_lane[0].u_lane.product_i_q[10], u_lanes.g_lane[0].u_lane.product_i_q[11], ... and 218 more)
+
+The equivalence job of ``make ci`` (``make equivalence``) does not close those
+points. It compares the placed netlist with the synthesis tool's own reading
+of the RTL, not with the RTL as sign-off reads it, and it leaves the registers
+free rather than pairing them. Both of its jobs end EQUIVALENT with exit 0
+and nothing open, on 1,073 compare points, the 97 outputs and the 850 macro
+pins among them (run on ``r22``'s placement). The products are proved there
+only through those outputs and pins.
