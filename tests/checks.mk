@@ -380,12 +380,13 @@ tap-access-bad:
 	rm -rf $(TAP_ACCESS_BAD)
 	mkdir -p $(TAP_ACCESS_BAD)
 	$(FILL_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.top_cell().shapes(layout.layer(134, 0)).insert(db.DBox(1080, 3488, 1120, 3493)); layout.write(sys.argv[2])' \
+	  top = layout.top_cell().dbbox().top; \
+	  layout.top_cell().shapes(layout.layer(134, 0)).insert(db.DBox(1080, top - 15, 1120, top - 10)); layout.write(sys.argv[2])' \
 	  $(TAP_ACCESS_GDS) $(TAP_ACCESS_BAD)/box.gds
 	head -c 3000 $(TAP_ACCESS_GDS) > $(TAP_ACCESS_BAD)/cut.gds
 	set -e; for case in box cut missing; do \
 	  case $$case in \
-	    box) expected="VDD north tap at x 1085.00-1115.00: .* TopMetal2 drawn at (1080.00, 3488.00)" ;; \
+	    box) expected="VDD north tap at x 1085.00-1115.00: .* TopMetal2 drawn at (1080.00, " ;; \
 	    cut) expected=".*/cut.gds is unreadable" ;; \
 	    missing) expected=".*/missing.gds is missing" ;; \
 	  esac; \
