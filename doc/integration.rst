@@ -9,10 +9,12 @@ leave on the east edge. The APB3 port, the test access port, the scan ports,
 the clocks and the resets are on the north edge. Supply enters on TopMetal2 at
 five taps a rail, three on the north edge and two on the south.
 
-This page goes with release 1.0 (commit ``3ef504b``). Its figures come from
-the release runs, ``r21`` for ``pid_slice`` and ``t25`` for ``pid_top``
-(:doc:`Runs <../runs/runs>`, :doc:`Release 1.0 <../runs/release>`), and each
-table names the run that gave its figures. ``make handoff`` builds the files
+This page goes with release 1.1 (commit ``a25ae76``). Its figures come from
+the release runs, ``r23`` for ``pid_slice`` and ``t38`` for ``pid_top``
+(:doc:`Runs <../runs/runs>`, :doc:`Release 1.1 <../runs/release_1_1>`), and
+each table names the run that gave its figures. Release 1.1 keeps release
+1.0's function, ports and supply tap x; the outline, the pins' places and
+order, the north taps' y and every layout figure changed. ``make handoff`` builds the files
 that this page names (section Hand-off).
 
 Placing the block
@@ -75,7 +77,8 @@ Pins
 ----
 
 Every signal pin is 0.20 um wide along its edge and 0.72 um deep. The south
-edge has none.
+edge has none. The places below are those of the release layout (run
+``t38``), which the floorplan check holds to the pin plan.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +194,13 @@ Power grid. The coordinates are the taps' centres.
    * - VDD
      - north
      - 440, 1,100, 1,760
-     - 3,477.74
-     - 3,472.74 to 3,482.74, the outer strap
+     - 3,704.62
+     - 3,699.62 to 3,709.62, the outer strap
    * - VSS
      - north
      - 440, 1,100, 1,760
-     - 3,464.74
-     - 3,459.74 to 3,469.74, the inner strap
+     - 3,691.62
+     - 3,686.62 to 3,696.62, the inner strap
    * - VDD
      - south
      - 660, 1,540
@@ -216,7 +219,7 @@ TopVia2 cuts up into the tap. The block keeps a corridor free for each tap,
 from the tap to the die edge: no fill on TopMetal1 or TopMetal2, and the LEF
 leaves the corridor open in its TopMetal1 and TopMetal2 blockages. The free
 width is checked on the filled GDS (``make tap-access``, ``pid_top_tap_access.txt``
-in the hand-off, run ``t25``):
+in the hand-off, run ``t38``):
 
 .. list-table::
    :header-rows: 1
@@ -228,15 +231,11 @@ in the hand-off, run ``t25``):
    * - VDD north, x 440, 1,100, 1,760
      - TopMetal2
      - the tap's whole 30 um
-     - 18.54
-   * - VSS north, x 440 and 1,100
+     - 19.66
+   * - VSS north, x 440, 1,100, 1,760
      - TopMetal1
      - the tap's whole 30 um
-     - 41.54
-   * - VSS north, x 1,760
-     - TopMetal1
-     - 1,765.48 to 1,775.00 (9.52 um)
-     - 41.54
+     - 42.66
    * - VSS south, x 660 and 1,540
      - TopMetal2
      - the tap's whole 30 um
@@ -247,9 +246,9 @@ in the hand-off, run ``t25``):
      - 30.34
 
 The free width keeps the layer's spacing (TopMetal1 1.64 um, TopMetal2 2.0 um)
-from every shape of the other rail. Under the north VSS tap at x = 1,760 um
-the top's VDD TopMetal1 strap runs up to y = 3,485.79 um, which leaves only the
-tap's east 9.52 um.
+from every shape of the other rail. Every tap keeps its whole 30 um: the east
+column's TopMetal1 pair now stands at x = 1,809.84 to 1,832.84 um, east of the
+north taps, where release 1.0 had a VDD strap under the VSS tap at 1,760 um.
 
 Your grid must give the taps:
 
@@ -265,15 +264,15 @@ Your grid must give the taps:
        whole static drop must stay within that range.
      -
    * - Current of each rail
-     - 74.8 mA at 1.20 V and the peak workload's 89.82 mW, 93.6 mA at 1.25
+     - 75.5 mA at 1.20 V and the peak workload's 90.60 mW, 94.4 mA at 1.25
        times that power
-     - ``t25``
+     - ``t38``
    * - Taps
      - every one of the ten joined to its rail; sign-off's drop analysis
        fed all ten at once
-     - ``t25``
+     - ``t38``
 
-The block's own drop, from the taps to the cells, is 0.53% on VDD and 0.52% on
+The block's own drop, from the taps to the cells, is 0.82% on VDD and 0.77% on
 VSS at 1.25 times the peak workload's power, against the 2% that the
 specification gives the block (next section). That limit covers the block
 alone: the drop of your grid up to the taps comes on top of it and is yours to
@@ -297,28 +296,28 @@ out. Each slice counts with the power of its own run.
    * - Part
      - Power (mW)
      - Run
-   * - Four slices, 20.86 mW each
-     - 83.46
-     - ``r21``
+   * - Four slices, 21.02 mW each
+     - 84.06
+     - ``r23``
    * - Reorder buffers (two SRAMs)
      - 0.07
-     - ``t25``
+     - ``t38``
    * - Top's clock network
-     - 2.59
-     - ``t25``
+     - 2.66
+     - ``t38``
    * - Top's registers
-     - 3.19
-     - ``t25``
+     - 3.18
+     - ``t38``
    * - Top's combinational logic
-     - 0.51
-     - ``t25``
+     - 0.62
+     - ``t38``
    * - ``pid_top`` in all
-     - 89.82
-     - ``t25``
+     - 90.60
+     - ``t38``
 
-A slice's 20.86 mW divides into 3.35 mW of clock network, 8.60 mW of
-registers, 4.00 mW of combinational logic and 4.91 mW in its three SRAMs
-(run ``r21``). Leakage is 0.005 mW in a slice and 0.003 mW in the top's own
+A slice's 21.02 mW divides into 3.42 mW of clock network, 8.59 mW of
+registers, 4.09 mW of combinational logic and 4.91 mW in its three SRAMs
+(run ``r23``). Leakage is 0.006 mW in a slice and 0.003 mW in the top's own
 cells.
 
 The static drop of the two levels adds up, because the top's analysis ends at
@@ -337,43 +336,44 @@ physical plan divides the 2% into 0.75% in a slice and 1.25% at the top at
      - Run
    * - ``pid_slice``
      - VDD
-     - 0.022% (0.26 mV)
-     - 0.027%
+     - 0.020% (0.24 mV)
+     - 0.025%
      - 0.75%
-     - ``r21``
+     - ``r23``
    * - ``pid_slice``
      - VSS
-     - 0.022% (0.27 mV)
-     - 0.028%
+     - 0.021% (0.26 mV)
+     - 0.027%
      - 0.75%
-     - ``r21``
+     - ``r23``
    * - ``pid_top``
      - VDD
-     - 0.401% (4.81 mV)
-     - 0.501%
+     - 0.635% (7.62 mV)
+     - 0.794%
      - 1.25%
-     - ``t25``
+     - ``t38``
    * - ``pid_top``
      - VSS
-     - 0.390% (4.68 mV)
-     - 0.488%
+     - 0.593% (7.11 mV)
+     - 0.741%
      - 1.25%
-     - ``t25``
+     - ``t38``
    * - Block, both levels
      - VDD
-     - 0.423%
-     - 0.528%
+     - 0.655%
+     - 0.819%
      -
-     - ``r21``, ``t25``
+     - ``r23``, ``t38``
    * - Block, both levels
      - VSS
-     - 0.412%
-     - 0.515%
+     - 0.614%
+     - 0.767%
      -
-     - ``r21``, ``t25``
+     - ``r23``, ``t38``
 
-The worst point of the top is at the supply pins of ``u_slice1``, at
-(858.77, 1231.27) um.
+The worst points of the top are on the Metal1 rails of the east column's rows
+at its west edge, beside ``u_slice1``, at (1,684.32, 1,345.68) um on VDD and
+(1,684.32, 1,719.90) um on VSS.
 
 Supply current density is held to 0.42 of the technology LEF's DC limit (70%
 of 0.6 times it) in every wire and via at peak power. The limits by layer are
@@ -387,23 +387,25 @@ in :doc:`Physical plan <physical>`, Power grid.
      - Where
      - Run
    * - ``pid_slice``
-     - 13.30%
-     - a register's Metal1 supply pin on VSS
-     - ``r21``
+     - 15.09%
+     - a hold buffer's Metal1 supply pin on VSS
+     - ``r23``
    * - ``pid_top``
-     - 22.76%
-     - a clock buffer's Metal1 supply pin on VDD
-     - ``t25``
+     - 38.45%
+     - a clock buffer's Metal1 supply pin on VDD, in the east column's south
+       end
+     - ``t38``
 
-At the top, TopMetal2 reaches 13.39% beside the south VSS tap at
-x = 1,540 um and TopVia2 4.81%.
+At the top, TopMetal2 reaches 11.46% beside the north VDD tap at x = 440 um
+and TopVia2 5.68%. The Via4 cuts onto the reorder buffers' Metal4 supply pins
+reach at most 2.62% (VDD, ``u_reorder_b``).
 
 Fill and density
 ----------------
 
 The GDS of ``pid_top`` carries the kit's dummy fill on every layer from Activ
 to TopMetal2, its own and the slices', and meets the kit's density rules by
-itself, every global rule and every 800 um window (run ``t25``, the figures by
+itself, every global rule and every 800 um window (run ``t38``, the figures by
 layer in :doc:`Physical plan <physical>`, Fill and density). You need to draw
 no fill over the block. Fill stops 1 um inside the outline (3 um on TopMetal1
 and TopMetal2), so your own fill must keep the rules' spacing from the edge as
@@ -419,11 +421,11 @@ Antennas at the pins
 
 Sign-off's antenna check passed at both levels. Because the kit's deck takes
 a net as protected as soon as any diffusion joins it, the routed top was also
-checked once with a strict copy of the deck that counts no protection through
-the top metal (:doc:`Strict antenna check of the top <../runs/antenna_top>`,
-run ``t16``). No net of the top, of the slices or of the SRAMs is over the
-kit's limits of 200 (cumulative metal) and 20 (cumulative via). Run ``t25``
-has the same routing.
+checked with a strict copy of the deck that counts no protection through the
+top metal (:doc:`Strict antenna check of the top <../runs/antenna_top>`, run
+``t36``, whose routing the release layout keeps). No net of the top, of the
+slices or of the SRAMs is over the kit's limits of 200 (cumulative metal) and
+20 (cumulative via); the worst top net reaches 199.4.
 
 The LEF gives each pin's antenna data: the gate area behind every input (but
 ``s_apb_paddr[1:0]``, which drive nothing inside), the diffusion area of the 84
@@ -438,19 +440,24 @@ limit have no diode:
    * - Input
      - Ratio inside the block
      - Layer
+     - Your metal before 200
+   * - ``scan_in[2]``
+     - 170.9
+     - Metal5
+     - about 6.2 um2
+   * - ``s_apb_psel``
+     - 168.1
+     - Metal4
+     - about 5.8 um2
    * - ``m_axis_tready``
-     - 185.6
-     - Metal3
-   * - ``iq0_line[0]``
-     - 163.4
+     - 146.0
      - Metal4
-   * - ``iq0_data[10]``
-     - 158.5
-     - Metal4
+     - about 5.9 um2
 
-``m_axis_tready`` leaves room for only about 1.6 um2 of your metal on Metal3
-and below before it crosses 200, so give it a diode next to the pin.
-``scan_in[1]`` (266.9) and ``s_apb_pwdata[17]`` have a diode inside the block.
+Give these a diode next to the pin. ``scan_in[3]`` (557.0), ``scan_in[7]``
+(432.9), ``scan_in[0]`` (304.4) and ``scan_in[5]`` (153.0) have a diode inside
+the block. The figures are from the release LEF (``pid_top.lef`` of run
+``t38``).
 
 Timing
 ------
@@ -620,7 +627,7 @@ number cannot carry, so each port's delay is then moved by the credit of its
 worst path in that corner. The header of each file lists the arrivals and the
 range of credits that it holds. Read back alone with the final netlist and the
 SPEF, every one of the 36 files gives sign-off's worst setup and hold to 0.1 ps
-(``LEVEL_sdc_check.txt``, runs ``r21`` and ``t25``).
+(``LEVEL_sdc_check.txt``, runs ``r23`` and ``t38``).
 
 .. list-table:: Mean clock arrival at the registers (ns), every mode
    :header-rows: 1
@@ -633,40 +640,40 @@ SPEF, every one of the 36 files gives sign-off's worst setup and hold to 0.1 ps
      - Run
    * - ``pid_top``
      - ``clk``
-     - 3.594
-     - 2.292
-     - 1.586
-     - ``t25``
+     - 4.230
+     - 2.640
+     - 1.765
+     - ``t38``
    * - ``pid_top``
      - ``pclk``
-     - 0.603
-     - 0.379
-     - 0.255
-     - ``t25``
+     - 0.723
+     - 0.456
+     - 0.303
+     - ``t38``
    * - ``pid_top``
      - ``tck``
-     - 1.077
-     - 0.696
-     - 0.489
-     - ``t25``
+     - 1.240
+     - 0.778
+     - 0.525
+     - ``t38``
    * - ``pid_slice``
      - ``clk``
-     - 1.786
-     - 1.114
-     - 0.744
-     - ``r21``
+     - 1.810
+     - 1.123
+     - 0.749
+     - ``r23``
 
 The clock tree's buffers and wires are slowest at the slow corner (1.08 V,
 125 C, maximum RC) and fastest at the fast one, so the same routed tree brings
-the edge of ``clk`` to the registers 3.59 ns after the pin at the slow corner
-and 1.59 ns after it at the fast corner. Because every budget counts from that
+the edge of ``clk`` to the registers 4.23 ns after the pin at the slow corner
+and 1.77 ns after it at the fast corner (3.59 and 1.59 ns in release 1.0). Because every budget counts from that
 arrival, each corner's SDC carries its own latency in the port delays, while
 the budget itself stays the same.
 
 The Liberty views are written with the routed tree, so their arcs count from
 the clock pins and carry this latency. The port registers of ``clk`` are
-within 0.065 ns of the mean at the top (run ``t25``) and 0.085 ns in a slice
-(run ``r21``).
+within 0.252 ns of the mean at the top (run ``t38``, 0.065 ns in release 1.0)
+and 0.059 ns in a slice (run ``r23``).
 
 Exceptions
 ~~~~~~~~~~
@@ -761,28 +768,27 @@ Sign-off results
      - Run
    * - ``pid_slice``
      - ``func``, ``bist``
-     - +0.974
-     - +0.019
-     - ``r21``
+     - +1.008
+     - +0.093
+     - ``r23``
    * - ``pid_slice``
      - ``shift``
-     - +15.578
-     - +0.049
-     - ``r21``
+     - +15.468
+     - +0.109
+     - ``r23``
    * - ``pid_top``
      - ``func``, ``bist``
-     - +1.345
-     - +0.072
-     - ``t25``
+     - +1.024
+     - +0.090
+     - ``t38``
    * - ``pid_top``
      - ``shift``
-     - +2.374
-     - +0.108
-     - ``t25``
+     - +2.185
+     - +0.107
+     - ``t38``
 
 Flat timing of the top with the four routed slices passes every mode at both
-corners, with +0.974 ns of setup and +0.019 ns of hold inside a slice (run
-``t25``).
+corners, with +1.008 ns of setup and +0.090 ns of hold (run ``t38``).
 
 Clocks and resets
 -----------------
@@ -861,7 +867,7 @@ synchronizer and the BIST done synchronizer into ``tck`` are in no chain.
 
 The chains hold 12,370 flops, and a full load takes 1,530 shift cycles. The
 scan shift simulation on the final netlists passed through all ten chains
-(runs ``r21`` and ``t25``).
+(runs ``r23`` and ``t38``).
 
 Entering test mode
 ~~~~~~~~~~~~~~~~~~
@@ -981,6 +987,6 @@ Hand-off
 ``make handoff`` starts only when both levels' sign-off runs in
 ``build/signoff`` gave SIGNOFF PASS, and it fails when an SDC read back alone
 misses sign-off's worst setup or hold by more than 10 ps. Nothing that it
-builds is committed. Release 1.0 built it from a clean checkout of commit
-``3ef504b`` after ``make signoff`` and the release sign-off of both levels
-(*Release 1.0* in the run records).
+builds is committed. Release 1.1 built it from a clean checkout of commit
+``a25ae76`` after ``make signoff`` and the release sign-off of both levels
+(*Release 1.1* in the run records), as release 1.0 did from ``3ef504b``.

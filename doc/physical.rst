@@ -94,8 +94,8 @@ beside its slice's result pins.
 
 The die is 6,899,168 um2, 10.4% under release 1.0's 2,200 x 3,501.28 um
 (7,702,800 um2), against the target of at most 6,900,000 um2. The north band
-is one row taller than the 40 um that global routing asked for, because the
-trunk of ``clk`` to ``u_slice3`` runs along it at twice the default spacing
+is one row taller than in run ``t35`` (40 um), because the trunk of ``clk`` to
+``u_slice3`` runs along it at twice the default spacing
 between the via stacks of the TopMetal1 straps over the slices, and with 40 um
 the router took 35 um of it down to Metal3 (run ``t35``), off the trunk's
 layers.
@@ -111,9 +111,10 @@ The column's width follows from its vertical routing demand at global route.
 Only Metal2 and Metal4 run north to south there. ``scripts/column_demand.py``
 counts the nets whose global routes cross each horizontal cut of the column on
 those layers (``make column-demand``). In run ``t36`` the busiest cut is at
-y = 2,350 um, beside ``u_skid2``, between the results of ``u_slice2`` and
-``u_slice3`` that come down to the band and the configuration, test and BIST
-nets of the lower slices that go down from the north:
+y = 2,350 um, beside ``u_skid2``: the results of ``u_slice3`` coming down to
+the band, those of ``u_slice2`` at their skid buffer, and the configuration,
+test and BIST nets of ``u_slice0`` and ``u_slice1`` going down from the
+north:
 
 .. code-block:: text
 
@@ -129,9 +130,10 @@ of 170 um (160 um of core) left global routing with 395 tracks of overflow in
 total in run ``t36`` (93 in ``t35``), against 978 in release 1.0, and no gcell
 above 100% of what detailed routing can fill; it routed with no violation. The band's rows are 58.14 um
 tall because every wire to the buffers' pins, which are spread over their full
-width, runs east to west along it: with 35 um there global routing overflowed
-by 2,135 tracks along the band, and the area above the buffers gives those
-wires no way down to a Metal5 track over them.
+width, runs east to west along it: with 46.8 um there global routing
+overflowed by 2,135 tracks, most of them along the band (run ``t28``), and
+over the buffers no north to south layer lets those wires reach a Metal5 track
+above them.
 
 The top's logic is kept in the column by soft placement blockages over the
 channels, the north band over the slices and the band west of the reorder
@@ -145,7 +147,7 @@ buffers and the antenna diodes beside the slices' pins are still legalized
 into them.
 
 Counting the slices and the reorder buffers as macros, the top's utilization
-is 85.7% of the core (run ``t35``, the same cells in ``t36``). The slices are placed on the row grid, so
+is 85.5% of the core (run ``t36``). The slices are placed on the row grid, so
 each channel, measured by the floorplan check as the gap between two slices'
 outlines, is 37.80 um against the limit of 40 um.
 
@@ -206,7 +208,7 @@ seen to fail on a copy with one pin moved and on one with two bits swapped.
        ``s_apb_psel``, ``s_apb_penable``, ``s_apb_pwrite``, ``s_apb_pready``,
        ``s_apb_pslverr``
 
-Each slice row keeps the span that the I/O placer gave it in release 1.0, so
+Each slice row keeps about the span that the I/O placer gave it in release 1.0, so
 the logic behind the pins did not move, and each control sits at the end of
 its bus where the placer had put most of that interface's controls. Each top
 IQ row is the slice's row moved up by its slice's place (260.82 + 865.62 x N
@@ -313,7 +315,7 @@ stands at the column's east edge, so that the TopMetal2 straps reach past the
 north tap at x = 1,760 um to a TopMetal1 strap; with the pair at the column's
 west edge, pdngen ended the TopMetal2 straps there and the tap was left on a
 piece joined to nothing (run ``t28``, PSM-0069). The drop against the top's
-share with these ten pairs is given below (section Static drop).
+share with these ten pairs is given below.
 Widening the east column's straps to 20 um instead was tried in release 1.0
 and overflowed global routing, for the same reason.
 
@@ -346,6 +348,34 @@ scales with current, so at the workload's own power the total is 1.6%, shared
 as 0.6% in the slice and 1.0% at the top. The top's share is the larger
 because its vertical feed over nearly 4 mm from taps on two edges dominates,
 while each slice is covered by its own TopMetal1 pins.
+
+With ten TopMetal1 pairs, one of them in the east column, the top's drop in
+the release run of 1.1 (``t38``, ``make ir-report``) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Peak workload
+     - 1.25 times it
+     - Top's share (1x / 1.25x)
+     - Release 1.0 (1x / 1.25x, ``t25``)
+   * - VDD
+     - 0.635%
+     - 0.794%
+     - 1.0% / 1.25%
+     - 0.401% / 0.501%
+   * - VSS
+     - 0.593%
+     - 0.741%
+     - 1.0% / 1.25%
+     - 0.390% / 0.488%
+
+The worst points are Metal1 rails of the column's rows at its west edge,
+beside ``u_slice1`` (x = 1,684.32 um, y = 1,345.68 um on VDD and 1,719.90 um on
+VSS), 150 um of rail from the column's one TopMetal1 pair. The drop grew from
+release 1.0's with the straps taken out of the column, and it stays within
+the top's share with 0.37 points to spare at the peak workload.
 
 Supply current density must stay under 70% of 0.6 times the technology LEF's
 DC limit, which is 0.42 of that limit, in every wire and via at peak workload:
@@ -409,14 +439,19 @@ once on the slice alone (run ``r17``).
   under the outer strap. TopMetal1 and TopMetal2 fill keeps 3 um clear of the
   band from each tap to the die edge, and ``make tap-access`` checks on the
   filled GDS that each tap keeps at least 5 um of free width there.
-* The top's rows east of the slices and in the channels are mostly empty, and
-  the fill cells there carry less Activ than the global minimum asks for. After
+* The top's rows in the channels and the bands are mostly empty, and the fill
+  cells there carry less Activ than the global minimum asks for. After
   routing, the fill cells more than 5 um from any other cell are taken out
   where they stand in runs of at least 5 um along a row
-  (``flow/pid_top/thin_fillers.tcl``, 355,462 of 453,669), and the GDS fill
-  draws Activ and metal fill in their place. The rows' Metal1 rails stay. A
-  shorter run stays, since a gap of one site between two NWells breaks NW.b
-  (run ``t20``).
+  (``flow/pid_top/thin_fillers.tcl``), and the GDS fill draws Activ and metal
+  fill in their place. The rows' Metal1 rails stay. A shorter run stays, since
+  a gap of one site between two NWells breaks NW.b (run ``t20``). An upright
+  row and the flipped row above it share one NWell, so both lose their fill
+  cells over the same intervals only, and a fill cell that straddles an
+  interval's end is replaced by one-site cells outside it: where the two rows'
+  runs ended one site apart, the NWell kept a step of under 0.62 um and NW.b
+  failed (run ``t36``). In run ``t37`` 153,735 of 234,992 fill cells were taken
+  out and 460 one-site cells put back.
 
 Density of each layer in % of the die, from sign-off's density run (rules
 AFil.g, GFil.g, M1.j to M5.k, TM1.c to TM2.d; every 800 x 800 um window is also
@@ -429,42 +464,52 @@ held to AFil.g2 and g3 and MnFil.h and k):
      - Kit's global range
      - ``pid_slice`` alone (``r17``)
      - ``pid_top`` (``t25``, release 1.0)
+     - ``pid_top`` (``t38``, release 1.1)
    * - Activ
      - 35 to 55
      - 35.33
      - 43.36
+     - 39.47
    * - GatPoly
      - at least 15
      - 23.87
      - 18.73
+     - 20.61
    * - Metal1
      - 35 to 60
      - 41.66
      - 42.37
+     - 42.17
    * - Metal2
      - 35 to 60
      - 41.38
      - 45.99
+     - 43.71
    * - Metal3
      - 35 to 60
      - 42.99
      - 47.55
+     - 45.54
    * - Metal4
      - 35 to 60
      - 47.93
      - 50.54
+     - 48.62
    * - Metal5
      - 35 to 60
      - 38.03
      - 44.62
+     - 42.53
    * - TopMetal1
      - 25 to 70
      - 15.61 (not met)
      - 44.28
+     - 41.94
    * - TopMetal2
      - 25 to 70
      - 0.00 (not met)
      - 49.02
+     - 47.65
 
 The slice cannot meet TM1.c and TM2.c by itself: its TopMetal1 is its supply
 pins, and TopMetal1 and TopMetal2 over it belong to the top's grid, which lays

@@ -147,25 +147,27 @@ more than 0.16 um2 (the kit's smallest diode, Ant.g) as protection, so a net
 whose drains are all smaller is judged as if it had no driver. The deck's
 other rules (Ant.a, Ant.c, Ant.g to Ant.i) gave no marker either.
 
-Release 1.1 (run ``t35``)
--------------------------
+Release 1.1 (runs ``t35`` and ``t36``)
+--------------------------------------
 
-The routing of the top changed with its outline, so the strict deck ran again
-on the routed top of run ``t35`` (GDS sha256 ``3cdfcffdc0e3...``), in 687 s
-(``make antenna-strict-top``): 0 markers, so no net of any class is over the
-kit's limits. The run at 50 and 5 is now a target of its own
-(``make antenna-ratios-top``), which writes the lowered copy of the kit's rule
-values at run time and checks that the deck read it. It gave 12,222 markers:
-9,105 on top nets, 3,093 in the slice's own cell and 24 in the SRAMs' own
-cells. No net of any class reached a via ratio of 5.
+The routing of the top changed with its outline, so the strict deck ran again.
+On the routed top of run ``t35`` it took 687 s and gave 0 markers. Run ``t36``
+is the released layout (its DEF is byte-equal to the release run's); the deck
+took 573 s on its GDS (sha256 ``f90b96f2f2f2...``, ``make antenna-strict-top``)
+and gave 0 markers, so no net of any class is over the kit's limits. The run
+at 50 and 5 is now a target of its own (``make antenna-ratios-top``), which
+writes the lowered copy of the kit's rule values at run time and checks that
+the deck read it. On ``t36`` it gave 11,909 markers: 8,792 on top nets, 3,093
+in the slice's own cell and 24 in the SRAMs' own cells. No net of any class
+reached a via ratio of 5.
 
 .. code-block:: text
 
    class                                     markers  nets  worst metal  net                                worst via  net
-   (a) top nets into slice inputs                400    46        190.6  net5536                                  < 5  -
-   (b) top nets driven by slice outputs          558    53        195.8  _00431_                                  < 5  -
-   (c) top-only nets                            7881   604        199.7  net4611                                  < 5  -
-   (d) clock nets (clk, pclk, tck trees)         266    19        185.4  clknet_31_12_0_clk                       < 5  -
+   (a) top nets into slice inputs                376    45        190.6  net5278                                  < 5  -
+   (b) top nets driven by slice outputs          408    38        195.8  _00236_                                  < 5  -
+   (c) top-only nets                            7854   612        199.4  net6538                                  < 5  -
+   (d) clock nets (clk, pclk, tck trees)         154    12        149.6  clknet_31_2_0_clk                        < 5  -
    Markers on the slice's own nets (each stands for all four slices): 3093 on 276 nets, worst 195.9 on pid_slice/net3119
    Markers in the SRAMs' own layouts: 24 on 2 SRAMs, worst 122.0 on RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -174,20 +176,19 @@ cells. No net of any class reached a via ratio of 5.
 
    * - Net class
      - Worst metal ratio, 1.0 (``t16``)
-     - Worst metal ratio, 1.1 (``t35``)
+     - 1.1 (``t36``)
    * - (a) top nets into slice inputs
      - 172.9
-     - 190.6 (the IQ port nets ``net5534`` to ``net5536``, ``net1396``, ``net2476``
-       into each slice)
+     - 190.6 (``net5278``, ``cfg_wdata[30]`` of ``u_slice2``)
    * - (b) top nets driven by slice outputs
      - 197.6
-     - 195.8 (``_00430_``, ``_00431_``)
+     - 195.8 (``_00236_``, ``cfg_rdata[10]`` of ``u_slice1``)
    * - (c) top-only nets
      - 199.3
-     - 199.7 (``net4611``, on Metal3)
+     - 199.4 (``net6538``, on Metal4)
    * - (d) clock nets
      - 155.3
-     - 185.4
+     - 149.6
    * - slice's own nets
      - 196.2
      - 195.9
@@ -195,8 +196,8 @@ cells. No net of any class reached a via ratio of 5.
      - 122.0
      - 122.0
 
-The worst top-only net is within 0.15% of the limit of 200, and classes (a)
-and (d) came nearer to it than in release 1.0, as the narrower column lengthens
-the runs on Metal3 and Metal4 ahead of the first diffusion. Every net passes the
-kit's limit and the bar of 220. A change of the top's routing needs both
-targets again.
+The worst top-only net is within 0.3% of the limit of 200. Class (a) came
+nearer to it than in release 1.0 (190.6 against 172.9), on a configuration net
+into a slice's north pin; which part of its new route adds the area was not
+traced. Every net passes the kit's limit and the bar of 220. A change of the top's routing needs
+both targets again.

@@ -121,8 +121,14 @@ every outline was judged at global route before it was routed.
      - north band one row taller (43.78 um), die 1,850 x 3,729.28 um
      - 395 (Metal2 178, Metal3 77, Metal4 113, Metal5 27), no gcell over 100%
      - +0.464
-     - routed with no violation; setup +0.712 ns, hold +0.090 ns fast (flow
-       timing, extracted); the clock trunks on Metal4 and Metal5 only
+     - routed with no violation; the clock trunks on Metal4 and Metal5 only;
+       sign-off's DRC found one NW.b marker
+   * - ``t37``
+     - fill cells thinned over the same intervals in the two rows that share
+       an NWell
+     - 395
+     - +0.464
+     - the routing of ``t36``; the release layout
 
 Three causes decided the outline. The TopMetal1 straps in the column are fed
 down to Metal1 through via stacks that close Metal2 and Metal4 under them, so
@@ -152,6 +158,26 @@ straps over the slices at twice the default spacing. Global routing had no
 overflow there, so the detour came from detailed routing in a band of 30 um of
 rows. Run ``t36`` gave the north band one more row, which the area target
 still allows (6,899,168 um2), and its trunks are on Metal4 and Metal5 alone.
+
+Sign-off of ``t36`` in the working build (run at six threads beside the
+release checkout's flow) passed every check but ``drc``, with setup +1.024 ns
+and hold +0.090 ns, and one marker:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1690 s
+           fail rule/NW.b: 1 of '5.1.NW.b : Min. NWell space or notch (same net). [...] is 0.62 um'
+             at (1756.32, 3402.00) in pid_top
+
+The marker sat on the boundary between an upright row and the flipped row
+above it, whose NWells are one. The thinning of fill cells had taken a run out
+of the upper row from x = 1,750.08 to 1,756.80 um and one of the lower row
+that ended at 1,755.84 um, so the shared NWell stepped by one site there.
+Run ``t37`` thins both rows of such a pair over the intersection of their runs
+and puts one-site fill cells back where a removed cell straddled an end. A
+scan of the routed DEF for an NWell end within 1.5 um of the other row's
+found two such places in ``t36`` (the marker's and one at y = 2,029.86 um)
+and none in ``t37``; the routing is unchanged.
 
 The column's busiest cut in ``t36`` is at y = 2,350 um, 424 nets with a
 global route across it on Metal2 or Metal4 (``make column-demand``, *Physical

@@ -410,3 +410,53 @@ runs that decided something are linked from the last column.
      - 0
      - 211,113
      - :doc:`outline_1_1`
+   * - t36
+     - ``pid_top``
+     - north band one row taller, die 1,850 x 3,729.28 um, to GDS, whole sign-off in the working build: every check but ``drc`` (one NW.b marker from the fill thinning)
+     - +1.024
+     - 0
+     - +0.090
+     - 395
+     - 1
+     - 208,456
+     - :doc:`outline_1_1`
+   * - t37
+     - ``pid_top``
+     - fill cells thinned over the same intervals in the two rows of an NWell, routing of ``t36``; DRC alone in the working build passed
+     - +1.024
+     - 0
+     - +0.090
+     - 395
+     - 0
+     - 208,456
+     - :doc:`outline_1_1`
+   * - r23
+     - ``pid_slice``
+     - release 1.1: ``make signoff`` in a clean checkout of ``a25ae76``, empty build folder, then ``signoff run --release`` and ``make handoff``: SIGNOFF PASS in both runs, layout equal to ``r22``
+     - +1.008
+     - 0
+     - +0.093
+     - -
+     - 0
+     - 356,693
+     - :doc:`release_1_1`
+   * - t38
+     - ``pid_top``
+     - the top's part of release 1.1: SIGNOFF PASS in both runs, layout equal to ``t37``, own checks and their bad inputs pass, hand-off built
+     - +1.024
+     - 0
+     - +0.090
+     - 395
+     - 0
+     - 208,456
+     - :doc:`release_1_1`
+   * - t39
+     - ``pid_top``
+     - DRC of the ``t38`` GDS with the kit's extra rules (``make drc-extra-top``)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_1_1`
