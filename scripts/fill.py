@@ -6,12 +6,11 @@ writes the density of each layer before and after. Fill stays out of the SRAMs
 on every layer, out of every cell's outline on Activ and GatPoly, and at the top
 out of the slices below TopMetal1; TopMetal1 and TopMetal2 fill at the top keeps
 clear of the slices' pins and the top's straps by the rule's spacing.
-
-usage: fill.py --level pid_slice|pid_top --in A.gds --out B.gds --report R.txt [--jobs N]
 """
 
 import argparse
 import multiprocessing
+import os
 import sys
 import time
 
@@ -57,6 +56,14 @@ METAL_SPACE = {"pid_slice": 0.42, "pid_top": 0.42}
 FILLED = {
     "pid_slice": ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
     "pid_top": ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
+}
+# Activ and GatPoly are drawn in one step, because GatPoly fill keeps clear of the Activ fill of its
+# own run and not of Activ fill already in the input. No metal layer reads the front-end fill.
+FRONT_END = ["Activ", "GatPoly"]
+STEPS = {
+    "all": lambda level: FILLED[level],
+    "frontend": lambda level: FRONT_END,
+    "metal": lambda level: [name for name in FILLED[level] if name not in FRONT_END],
 }
 SRAM_MARGIN = 1.0
 EDGE_MARGIN = 1.0
@@ -311,19 +318,39 @@ def main():
     parser.add_argument("--in", dest="source", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--layers", help="fill only these layers, comma separated (for trials)")
+    parser.add_argument("--step", choices=sorted(STEPS), default="all",
+                        help="front-end fill (Activ, GatPoly), metal fill, or both")
+    parser.add_argument("--layers", help="fill only these layers of the step, comma separated (for trials)")
     parser.add_argument("--jobs", type=int, default=4, help="layers filled at once")
     parser.add_argument("--density", action="store_true", help="also measure each layer's density (slow)")
     args = parser.parse_args()
 
+    names = STEPS[args.step](args.level)
+    if args.layers:
+        asked = args.layers.split(",")
+        stray = [name for name in asked if name not in names]
+        if stray:
+            sys.exit(f"fill: FAIL the {args.step} step of {args.level} draws no {', '.join(stray)} fill")
+        if 0 < len(set(asked) & set(FRONT_END)) < len(FRONT_END):
+            sys.exit("fill: FAIL Activ and GatPoly fill are drawn together")
+        names = [name for name in names if name in asked]
+    if not os.path.isfile(args.source):
+        sys.exit(f"fill: FAIL {args.source} is missing")
+    log(f"{args.step} step: {', '.join(names)}")
+
     start = time.time()
     block = Block(args.source, args.level)
-    for name in LAYERS:
+
+    # refuse fill already drawn on a layer of this step
+    drawn = []
+    for name in names:
         index = block.layout.find_layer(LAYERS[name]["layer"], FILLER)
         if index is not None and not block.top.shapes(index).is_empty():
-            sys.exit(f"fill: FAIL {args.source} already holds {name} fill")
+            drawn.append(name)
+    if drawn:
+        sys.exit(f"fill: FAIL {args.source} already holds {', '.join(drawn)} fill, which the {args.step} step draws")
+
     before = density(block) if args.density else {}
-    names = args.layers.split(",") if args.layers else FILLED[args.level]
     block.activ_fill = db.Region()
     results = {}
     # GatPoly fill keeps clear of Activ fill, so Activ comes first; the other layers are
@@ -353,7 +380,7 @@ def main():
     after = density(block) if args.density else {}
     block.layout.write(args.out)
     with open(args.report, "w") as report:
-        report.write(f"# fill of {args.level}: {args.source} -> {args.out}\n")
+        report.write(f"# {args.step} fill of {args.level}: {args.source} -> {args.out}\n")
         report.write(f"# die {block.area(block.die):.0f} um2; fill boxes and area; density in % of the die\n")
         report.write(f"{'layer':10s} {'boxes':>8s} {'fill_um2':>10s} {'before':>8s} {'after':>8s}\n")
         for name in LAYERS:

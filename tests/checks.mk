@@ -397,3 +397,62 @@ tap-access-bad:
 	  grep -m1 "^FAIL: $$expected" $(TAP_ACCESS_BAD)/$$case.log; \
 	done
 	@echo "tap-access rejected a TopMetal2 box in a tap's corridor, a cut GDS and a missing one, as it must"
+
+# Front-end and metal fill steps
+
+.PHONY: fill-steps fill-steps-bad
+
+FILL_STEPS_LEVEL ?= pid_slice
+FILL_STEPS_UNFILLED ?= build/flow/$(FILL_STEPS_LEVEL)/final/$(FILL_STEPS_LEVEL)_unfilled.gds
+FILL_STEPS_FILLED ?= build/flow/$(FILL_STEPS_LEVEL)/final/$(FILL_STEPS_LEVEL).gds
+FILL_STEPS_OUT = $(CHECKS_OUT)/fill_steps/$(FILL_STEPS_LEVEL)
+FILL_STEPS_BAD := $(CHECKS_OUT)/fill_steps_bad
+COMPARE_GDS_RUN = $(FILL_PYTHON) scripts/compare_gds.py
+
+# The routed GDS filled in two runs, front end and then metal, must equal the final stage's fill in one
+# run on every layer, and a second front-end run on the result must be refused.
+fill-steps:
+	rm -rf $(FILL_STEPS_OUT)
+	mkdir -p $(FILL_STEPS_OUT)
+	date +%s > $(FILL_STEPS_OUT)/start
+	$(FILL_RUN) --level $(FILL_STEPS_LEVEL) --step frontend --jobs $(THREADS) --in $(FILL_STEPS_UNFILLED) \
+	  --out $(FILL_STEPS_OUT)/frontend.gds --report $(FILL_STEPS_OUT)/frontend.txt 2>&1 | tee $(FILL_STEPS_OUT)/frontend.log
+	$(FILL_RUN) --level $(FILL_STEPS_LEVEL) --step metal --jobs $(THREADS) --in $(FILL_STEPS_OUT)/frontend.gds \
+	  --out $(FILL_STEPS_OUT)/metal.gds --report $(FILL_STEPS_OUT)/metal.txt 2>&1 | tee $(FILL_STEPS_OUT)/metal.log
+	$(COMPARE_GDS_RUN) --gds $(FILL_STEPS_FILLED) $(FILL_STEPS_OUT)/metal.gds --report $(FILL_STEPS_OUT)/compare.txt
+	if $(FILL_RUN) --level $(FILL_STEPS_LEVEL) --step frontend --in $(FILL_STEPS_OUT)/metal.gds \
+	    --out $(FILL_STEPS_OUT)/again.gds --report $(FILL_STEPS_OUT)/again.txt > $(FILL_STEPS_OUT)/again.log 2>&1; then \
+	  cat $(FILL_STEPS_OUT)/again.log; echo "fill-steps: a second front-end run was not refused"; exit 1; \
+	fi
+	grep -m1 "^fill: FAIL .*/metal.gds already holds Activ, GatPoly fill, which the frontend step draws$$" \
+	  $(FILL_STEPS_OUT)/again.log
+	@echo "fill-steps: $(FILL_STEPS_LEVEL) filled in two steps as in one, second front-end run refused," \
+	  "$$(( $$(date +%s) - $$(cat $(FILL_STEPS_OUT)/start) )) s"
+
+# The comparison must fail on the filled GDS with one Metal3 fill box moved by 0.01 um, on a cut GDS and
+# on a missing one, and the fill script must refuse Activ fill without GatPoly.
+fill-steps-bad:
+	rm -rf $(FILL_STEPS_BAD)
+	mkdir -p $(FILL_STEPS_BAD)
+	$(FILL_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  shape = next(layout.top_cell().shapes(layout.layer(30, 22)).each()); \
+	  shape.transform(db.Trans(db.Vector(10, 0))); layout.write(sys.argv[2])' $(FILL_STEPS_FILLED) $(FILL_STEPS_BAD)/moved.gds
+	head -c 3000 $(FILL_STEPS_FILLED) > $(FILL_STEPS_BAD)/cut.gds
+	set -e; for case in moved cut missing; do \
+	  case $$case in \
+	    moved) expected=".* differ in 2 items, on 30/22$$" ;; \
+	    cut) expected=".*/cut.gds is unreadable" ;; \
+	    missing) expected=".*/missing.gds is missing" ;; \
+	  esac; \
+	  if $(COMPARE_GDS_RUN) --gds $(FILL_STEPS_FILLED) $(FILL_STEPS_BAD)/$$case.gds --report $(FILL_STEPS_BAD)/$$case.txt \
+	      > $(FILL_STEPS_BAD)/$$case.log 2>&1; then \
+	    cat $(FILL_STEPS_BAD)/$$case.log; echo "fill-steps passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL: $$expected" $(FILL_STEPS_BAD)/$$case.log; \
+	done
+	if $(FILL_RUN) --level $(FILL_STEPS_LEVEL) --layers Activ --in $(FILL_STEPS_UNFILLED) --out $(FILL_STEPS_BAD)/activ.gds \
+	    --report $(FILL_STEPS_BAD)/activ.txt > $(FILL_STEPS_BAD)/activ.log 2>&1; then \
+	  cat $(FILL_STEPS_BAD)/activ.log; echo "fill-steps: Activ fill was drawn without GatPoly"; exit 1; \
+	fi
+	grep -m1 "^fill: FAIL Activ and GatPoly fill are drawn together$$" $(FILL_STEPS_BAD)/activ.log
+	@echo "fill-steps rejected a moved fill box, a cut GDS, a missing one and Activ fill without GatPoly, as it must"
