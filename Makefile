@@ -240,11 +240,11 @@ signoff:
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
-	  scan-shift-final reset-x ir-report tap-access
+	  scan-shift-final reset-x ir-report tap-access fill-steps
 	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
-	  ir-report-bad tap-access-bad
+	  ir-report-bad tap-access-bad fill-steps-bad
 
-# DRC of the routed top with the kit's extra rules, which the whole run leaves out (over an hour)
+# DRC of the routed top with the kit's extra rules, which the whole run leaves out (21 minutes in run t39)
 drc-extra-top:
 	mkdir -p build
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pid_top.toml > build/pid_top_extra.toml
@@ -455,6 +455,8 @@ TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_
 TOP_TIMING_MODES := func bist shift
 TOP_SETUP_BOUND := -0.43
 TOP_HOLD_MARGIN := $(shell awk '$$2 == "HOLD_SLACK_MARGIN" { print $$4 }' flow/pid_top/config.mk)
+# hold uncertainty added at the slices' and reorder buffers' clock pins in the global route's hold repair (ns)
+TOP_HOLD_PIN_EXTRA := 0.2
 
 # The platform names the SRAMs' empty cells; the slice is added while its GDS is still missing.
 TOP_GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*$(if $(SLICE_GDS_FILE),,|pid_slice)
@@ -479,7 +481,7 @@ TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_
   $(wildcard flow/pid_top/*))
 TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(TOP_PLACE_FILES))
 TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
-TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP),$(TOP_STAGE_FILES_grt))
+TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP) extra=$(TOP_HOLD_PIN_EXTRA),$(TOP_STAGE_FILES_grt))
 TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP) thin=$(TOP_THIN_CLEARANCE):$(TOP_THIN_MIN_RUN),$(TOP_STAGE_FILES_route))
 TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP),$(TOP_STAGE_FILES_final))
 
@@ -498,7 +500,7 @@ define top_stage_report
 	    TIMING_LIBS="$(TOP_CORNER_LIBS_$(corner))" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    $(if $(filter route final,$(1)),TIMING_DEF=$(TOP_OUT)/$(1)/pid_top.def TIMING_LEFS="$(TOP_LEFS)" TIMING_RCX=$(TOP_RCX) $(TOP_STA_RUN),$(TOP_PNR_RUN)) \
 	    flow/pid_top/timing.tcl > $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log 2>&1 || exit 1; \
-	  grep -hE "^(setup|hold) WNS|^tns" $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log; \
+	  grep -hE "^(setup|hold) WNS|^hold group|^tns" $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log; \
 	done;)
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_OUT)/$(1)/pid_top.def PICTURE_PNG=$(TOP_OUT)/$(1)/pid_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(TOP_OUT)/$(1)/picture.log 2>&1
@@ -553,7 +555,7 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 	$(TOP_FLOW) do-5_1_grt > $(TOP_OUT)/grt/flow.log 2>&1 || { tail -40 $(TOP_OUT)/grt/flow.log; exit 1; }
 	grep -hE "^slice antennas: [0-9]|GRT-9038|GRT-9011" $(TOP_ORFS)/logs/ihp-sg13g2/pid_top/base/5_1_grt.log | tail -3
 	HOLD_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_LIBS_slow="$(TOP_CORNER_LIBS_slow)" HOLD_LIBS_fast="$(TOP_CORNER_LIBS_fast)" \
-	  HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_SDC=constraints/pid_top/flow.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) HOLD_PIN_EXTRA=$(TOP_HOLD_PIN_EXTRA) TOP_SDC=constraints/pid_top/flow.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  $(TOP_PNR_RUN) flow/pid_top/hold_repair.tcl > $(TOP_OUT)/grt/hold_repair.log 2>&1 || { tail -20 $(TOP_OUT)/grt/hold_repair.log; exit 1; }
 	grep "^hold repair:" $(TOP_OUT)/grt/hold_repair.log
 	$(call top_stage_report,grt,$(TOP_RESULTS)/5_1_grt.odb)

@@ -11,9 +11,10 @@ synth = "build/flow/pid_top/synth/pid_top.v"
 def = "build/flow/pid_top/final/pid_top.def"
 gds = "build/flow/pid_top/final/pid_top.gds"
 
-# The kit's extra rules take over an hour on the top's 7.7 mm2, and a release of this size leaves them
-# out; the slice's own runs keep them. The GDS carries the top's dummy fill and the slices' own; the
-# kit's density rules judge the whole die.
+# The kit's extra rules run on one core and took 21 minutes on the top's 6.9 mm2 (run t39), so the
+# whole run leaves them out and make drc-extra-top runs them on the release GDS. The slice's own
+# runs keep them. The GDS carries the top's dummy fill and the slices' own, and the kit's density
+# rules judge the whole die.
 [decks]
 extra_rules = false
 density = true
@@ -158,8 +159,8 @@ from = ["u_march_a.fail_q", "u_march_b.fail_q", "u_mbist_control.refused_q", "u_
 to = ["u_tap.data_shift_q"]
 reason = "the 15 BIST status bits are held stable behind done, and the TAP's status is read only after its synchronized done flag is set"
 
-# Release 1.1 outline: at most 6.9 mm2, 10% under release 1.0's die. The included limits keep 1.0's
-# outline as the ceiling.
+# Outline since release 1.1: at most 6.9 mm2, 10% under release 1.0's 7.7 mm2 die, which the
+# included limits keep as the ceiling.
 [[goal]]
 figure = "die_area_um2"
 max = 6900000.0
