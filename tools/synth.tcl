@@ -40,17 +40,29 @@ foreach line [split [read $handle] \n] {
   if {$line ne "" && ![string match #* $line]} { lappend files $line }
 }
 close $handle
+
+# keep the IDCODE fields apart, each bit on a tie cell and a named net of its own
+# Inside the TAP the constants would fold into its capture logic, and no cell would be left for a
+# metal edit to reconnect. The names let layout find each bit's net.
+set idcode_fields [expr {[lsearch -glob $files */pid_idcode_fields.sv] >= 0}]
+if {$idcode_fields} {
+  set_keep_hierarchy -ports pid_idcode_fields
+  set_tie_cells -per_port
+}
 set box_options {}
 foreach box $blackboxes { lappend box_options -blackbox $box }
 read_rtl -top $top {*}$box_options {*}$files
 link_design $top
+if {$idcode_fields} {
+  set_dont_touch [get_nets {u_tap.idcode_version[*] u_tap.idcode_manufacturer[*]}]
+}
 
 # read constraints
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
 # synthesize and write
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage
 report_design_area
 # Blocks that are hardened apart have no cells to count, so only a whole level writes the file.
