@@ -937,9 +937,122 @@ Shift-DR only. Connect ``tdo_en`` to the enable of the ``tdo`` pad.
      - 1 bit, captures 0
 
 The IDCODE holds version 1 (bits 31:28), part number 0x5049 (bits 27:12) and a
-manufacturer field of zero (bits 11:1). It is a constant of the hardened top,
-so a different manufacturer code needs the top hardened again. No
-boundary-scan register is built, because the chip's pad ring provides it.
+manufacturer field of zero (bits 11:1). No boundary-scan register is built,
+because the chip's pad ring provides it.
+
+Metal-programmable IDCODE fields
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The version and manufacturer fields can be changed in metal alone, so you can
+set your own manufacturer code and a later revision can raise the version
+without new base layers. The part number and bit 0 are ordinary logic.
+
+Each of the 15 bits is driven by its own tie cell of its value
+(``sg13g2_tiehi`` for 1, ``sg13g2_tielo`` for 0), and a tie cell of the other
+value abuts it in the same row, unconnected. Both cells are locked in place
+and powered, and both cells and the bit's net are marked dont_touch. To flip a
+bit, take the net off the output pin of its driver and route it to the output
+pin of the other cell. That changes Metal1 to TopMetal2 and their vias only.
+The database refuses to reconnect a dont_touch cell, so the edit lifts
+dont_touch from the two cells and the net and sets it again afterwards. A
+trial flip of bit 28 on the routed top, followed by an incremental global and
+detailed route, moved no cell and left no routing violation, and the check
+below then passed against version 0. The cells below are named
+``u_tap.u_idcode_fields.NAME``, and the pairs lie in three rows of five from
+(1,719.84, 2,199.96) um in the east column, beside the TAP's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Driver
+     - Other cell
+     - Edit that flips it
+   * - 31
+     - 0
+     - ``bit31_lo``
+     - ``bit31_hi``
+     - move ``u_tap.idcode_version[3]`` from ``bit31_lo/L_LO`` to ``bit31_hi/L_HI``
+   * - 30
+     - 0
+     - ``bit30_lo``
+     - ``bit30_hi``
+     - move ``u_tap.idcode_version[2]`` from ``bit30_lo/L_LO`` to ``bit30_hi/L_HI``
+   * - 29
+     - 0
+     - ``bit29_lo``
+     - ``bit29_hi``
+     - move ``u_tap.idcode_version[1]`` from ``bit29_lo/L_LO`` to ``bit29_hi/L_HI``
+   * - 28
+     - 1
+     - ``bit28_hi``
+     - ``bit28_lo``
+     - move ``u_tap.idcode_version[0]`` from ``bit28_hi/L_HI`` to ``bit28_lo/L_LO``
+   * - 11
+     - 0
+     - ``bit11_lo``
+     - ``bit11_hi``
+     - move ``u_tap.idcode_manufacturer[10]`` from ``bit11_lo/L_LO`` to ``bit11_hi/L_HI``
+   * - 10
+     - 0
+     - ``bit10_lo``
+     - ``bit10_hi``
+     - move ``u_tap.idcode_manufacturer[9]`` from ``bit10_lo/L_LO`` to ``bit10_hi/L_HI``
+   * - 9
+     - 0
+     - ``bit9_lo``
+     - ``bit9_hi``
+     - move ``u_tap.idcode_manufacturer[8]`` from ``bit9_lo/L_LO`` to ``bit9_hi/L_HI``
+   * - 8
+     - 0
+     - ``bit8_lo``
+     - ``bit8_hi``
+     - move ``u_tap.idcode_manufacturer[7]`` from ``bit8_lo/L_LO`` to ``bit8_hi/L_HI``
+   * - 7
+     - 0
+     - ``bit7_lo``
+     - ``bit7_hi``
+     - move ``u_tap.idcode_manufacturer[6]`` from ``bit7_lo/L_LO`` to ``bit7_hi/L_HI``
+   * - 6
+     - 0
+     - ``bit6_lo``
+     - ``bit6_hi``
+     - move ``u_tap.idcode_manufacturer[5]`` from ``bit6_lo/L_LO`` to ``bit6_hi/L_HI``
+   * - 5
+     - 0
+     - ``bit5_lo``
+     - ``bit5_hi``
+     - move ``u_tap.idcode_manufacturer[4]`` from ``bit5_lo/L_LO`` to ``bit5_hi/L_HI``
+   * - 4
+     - 0
+     - ``bit4_lo``
+     - ``bit4_hi``
+     - move ``u_tap.idcode_manufacturer[3]`` from ``bit4_lo/L_LO`` to ``bit4_hi/L_HI``
+   * - 3
+     - 0
+     - ``bit3_lo``
+     - ``bit3_hi``
+     - move ``u_tap.idcode_manufacturer[2]`` from ``bit3_lo/L_LO`` to ``bit3_hi/L_HI``
+   * - 2
+     - 0
+     - ``bit2_lo``
+     - ``bit2_hi``
+     - move ``u_tap.idcode_manufacturer[1]`` from ``bit2_lo/L_LO`` to ``bit2_hi/L_HI``
+   * - 1
+     - 0
+     - ``bit1_lo``
+     - ``bit1_hi``
+     - move ``u_tap.idcode_manufacturer[0]`` from ``bit1_lo/L_LO`` to ``bit1_hi/L_HI``
+
+``make check-idcode`` reads the final database of the top and fails unless
+every bit's driver is a locked tie cell of the value that
+``rtl/pid_idcode_fields.sv`` gives, its net reaches no other driver, and an
+unconnected, locked, dont_touch cell of the other value abuts it in its row.
+It writes this list, with the place of each pair, to
+``build/checks/idcode_ties.txt``. After a flip, change the value in
+``rtl/pid_idcode_fields.sv`` to match, so that the RTL and the check agree
+with the layout.
 
 Hand-off
 --------

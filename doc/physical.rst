@@ -146,6 +146,24 @@ its registers at 1.76 to 3.96 ns, the slices' clock pins included (run
 buffers and the antenna diodes beside the slices' pins are still legalized
 into them.
 
+The 15 metal-programmable IDCODE bits stand in the column beside the TAP's
+logic, as 15 pairs of tie cells locked in three rows of five from
+(1,719.84, 2,199.96) um, one tie cell apart (``IDCODE_TIE_ORIGIN``). Each pair
+is the bit's driver and an unconnected tie cell of the other value, edge to edge
+(:doc:`Integration notes <integration>`, Metal-programmable IDCODE fields). The
+drivers, the added cells and the bit nets are made dont_touch in the
+floorplan step before its tie fanout repair, which would otherwise replace
+each driver by new tie cells at its loads. The pairs are placed only after the
+rows under the macros are cut, because a row that holds a placed cell is not
+cut, and placed at the floorplan step the pairs kept three rows whole, whose
+Metal1 rails then shorted to ``u_slice2`` four times at detailed routing.
+Placement is sensitive to these few cells. In four trials with the pairs at
+y = 2,050 to 2,200 um (placed at the floorplan step) the placed top's setup
+ranged from -0.515 ns (at 2,150 um, on the core reset's recovery paths to
+``u_march_a``, under the placed bound of -0.43 ns) to +0.300 ns. The layout at
+2,200 um with the pairs placed after the row cut meets it by 0.020 ns at
+placement and by 0.439 ns after routing.
+
 Counting the slices and the reorder buffers as macros, the top's utilization
 is 85.5% of the core (run ``t36``). The slices are placed on the row grid, so
 each channel, measured by the floorplan check as the gap between two slices'

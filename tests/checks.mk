@@ -456,3 +456,43 @@ fill-steps-bad:
 	fi
 	grep -m1 "^fill: FAIL Activ and GatPoly fill are drawn together$$" $(FILL_STEPS_BAD)/activ.log
 	@echo "fill-steps rejected a moved fill box, a cut GDS, a missing one and Activ fill without GatPoly, as it must"
+
+# IDCODE tie pairs
+
+.PHONY: check-idcode check-idcode-bad
+
+IDCODE_ODB ?= build/flow/pid_top/final/pid_top.odb
+IDCODE_FIELDS ?= rtl/pid_idcode_fields.sv
+IDCODE_REPORT ?= $(CHECKS_OUT)/idcode_ties.txt
+IDCODE_BAD := $(CHECKS_OUT)/idcode_bad
+
+# each IDCODE field bit of the routed top on a locked tie cell of its value, beside an unconnected one of the other
+check-idcode:
+	mkdir -p $(dir $(IDCODE_REPORT))
+	CHECK_ODB=$(IDCODE_ODB) CHECK_FIELDS=$(IDCODE_FIELDS) CHECK_REPORT=$(IDCODE_REPORT) \
+	  $(TOP_PNR_RUN) scripts/check_idcode_ties.tcl
+
+# The check must fail on a copy of the routed top with bit 28's lo cell moved one tie cell east, out of
+# its pair, on a copy of the RTL that asks for version 3, and on a missing database.
+check-idcode-bad:
+	rm -rf $(IDCODE_BAD)
+	mkdir -p $(IDCODE_BAD)
+	MOVE_ODB=$(IDCODE_ODB) MOVE_INSTANCE=u_tap.u_idcode_fields.bit28_lo MOVE_DX=1.92 MOVE_OUT=$(IDCODE_BAD)/pulled.odb \
+	  $(TOP_PNR_RUN) scripts/move_instance.tcl | grep "^move:"
+	sed "s/assign version = 4'h1;/assign version = 4'h3;/" $(IDCODE_FIELDS) > $(IDCODE_BAD)/pid_idcode_fields.sv
+	test $$(diff $(IDCODE_FIELDS) $(IDCODE_BAD)/pid_idcode_fields.sv | grep -c '^>') -eq 1
+	set -e; for case in pulled value missing; do \
+	  database=$(IDCODE_BAD)/$$case.odb; fields=$(IDCODE_FIELDS); \
+	  case $$case in \
+	    pulled) expected="FAIL: bit 28: no unconnected sg13g2_tie[a-z]* abuts u_tap.u_idcode_fields.bit28_[a-z]* in its row" ;; \
+	    value) database=$(IDCODE_ODB); fields=$(IDCODE_BAD)/pid_idcode_fields.sv; \
+	      expected="FAIL: bit 29: .* is driven by u_tap.u_idcode_fields.bit29_lo (sg13g2_tielo), expected sg13g2_tiehi" ;; \
+	    missing) expected="idcode ties: .*/missing.odb is missing" ;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory check-idcode IDCODE_ODB=$$database IDCODE_FIELDS=$$fields \
+	      IDCODE_REPORT=$(IDCODE_BAD)/$$case.txt > $(IDCODE_BAD)/$$case.log 2>&1; then \
+	    cat $(IDCODE_BAD)/$$case.log; echo "check-idcode passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "$$expected" $(IDCODE_BAD)/$$case.log; \
+	done
+	@echo "check-idcode rejected a pair pulled apart, a version that the ties do not give and a missing database, as it must"
