@@ -240,9 +240,9 @@ signoff:
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
-	  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode
+	  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top
 	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
-	  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad
+	  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad
 
 # DRC of the routed top with the kit's extra rules, which the whole run leaves out (21 minutes in run t39)
 drc-extra-top:
@@ -324,6 +324,20 @@ check-floorplan-bad:
 	fi
 	grep "FAIL: bus iq_data is out of bit order" build/flow/pid_slice/bad/check_bus.log
 	@echo "check-floorplan rejected a bus out of bit order, as it must"
+	$(call stitch_spare,build/flow/pid_slice/place/pid_slice.def,spare_00_sdfrbp_1_0,build/flow/pid_slice/bad/pid_slice_chained.def)
+	if $(MAKE) check-floorplan LEVEL=pid_slice CHECK_DEF=build/flow/pid_slice/bad/pid_slice_chained.def \
+	  > build/flow/pid_slice/bad/check_chained.log 2>&1; then \
+	  echo "check-floorplan passed a spare flop on a chain"; exit 1; \
+	fi
+	grep "FAIL: spare cell spare_00_sdfrbp_1_0 is on the chain from scan_in" build/flow/pid_slice/bad/check_chained.log
+	@echo "check-floorplan rejected a spare flop on a chain, as it must"
+	$(call drop_component,build/flow/pid_slice/place/pid_slice.def,spare_51_buf_4_0,build/flow/pid_slice/bad/pid_slice_spare.def)
+	if $(MAKE) check-floorplan LEVEL=pid_slice CHECK_DEF=build/flow/pid_slice/bad/pid_slice_spare.def \
+	  > build/flow/pid_slice/bad/check_spare.log 2>&1; then \
+	  echo "check-floorplan passed a missing spare"; exit 1; \
+	fi
+	grep "FAIL: spare_51_buf_4_0 of the spare plan is missing" build/flow/pid_slice/bad/check_spare.log
+	@echo "check-floorplan rejected a missing spare, as it must"
 
 # Copy a DEF with one pin moved up by a distance in database units; arguments: DEF, pin, distance, copy.
 define move_pin
@@ -340,6 +354,27 @@ define swap_pins
 	    else { split(at[name == first ? second : first], xy, " "); $$4 = xy[1]; $$5 = xy[2]; swapped++ } name = "" } \
 	  FNR != NR { print } END { exit swapped != 2 }' $(1) $(1) > $(4)
 	test $$(diff $(1) $(4) | grep -c '^>') -eq 2
+endef
+
+# Copy a DEF with a spare flop stitched into a chain ahead of the first scan flop in its nets;
+# arguments: DEF, spare flop, copy.
+define stitch_spare
+	awk -v spare='$(2)' 'function swap(line, old, new,   at) { at = index(line, old); \
+	    return at ? substr(line, 1, at - 1) new substr(line, at + length(old)) : line } \
+	  /^NETS / { $$2 += 1; nets = 1 } \
+	  nets && index($$0, "( " spare " SCD )") { $$0 = swap($$0, "( " spare " SCD )", ""); freed = 1 } \
+	  nets && first == "" && match($$0, /\( [^ ]+ SCD \)/) { token = substr($$0, RSTART, RLENGTH); split(token, part, " "); \
+	    if (index(part[2], "spare_") != 1) { first = part[2]; $$0 = swap($$0, token, "( " spare " SCD )") } } \
+	  /^END NETS/ { print "    - " spare "_chained ( " spare " Q ) ( " first " SCD ) + USE SIGNAL ;" } \
+	  { print } END { exit !(first != "" && freed) }' $(1) > $(3)
+	test $$(diff $(1) $(3) | grep -c '^>') -eq 4
+endef
+
+# Copy a DEF without one component and its connections; arguments: DEF, component, copy.
+define drop_component
+	awk -v name='$(2)' '/^COMPONENTS / { $$2 -= 1 } /^NETS / { nets = 1 } !nets && $$1 == "-" && $$2 == name { dropped = 1; next } \
+	  nets { joined += gsub("\\( " name " [^ ]+ \\)", "") } { print } END { exit !(dropped && joined) }' $(1) > $(3)
+	test $$(diff $(1) $(3) | grep -c '^<') -eq 3
 endef
 
 # Copy the top's DEF with its VDD supply tap at x 1,100 um moved east by 10 um; arguments: DEF, copy.
@@ -777,7 +812,8 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call HANDOFF_SDC,$(level),$(mode),$(corner))))))
 
-# reports of both levels: static drop, supply current density and clock trunks, and the top's supply tap access
+# reports of both levels: static drop, supply current density, clock trunks and spare cells, and the top's supply
+# tap access and IDCODE bits
 # TRUNK_REPORT is set for the good runs of the trunk checks alone, so no other call writes over the report.
 handoff-reports:
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/ir_report.py $(call ir_limits,$(level)) $(call ir_rails,$(level)) \
@@ -800,6 +836,14 @@ handoff-reports:
 	  || { tail -20 $(HANDOFF_DIR)/pid_top/work/clock_trunks.log; exit 1; }
 	$(TAP_ACCESS_RUN) --gds $(TOP_OUT)/final/pid_top.gds --report $(HANDOFF_DIR)/pid_top/pid_top_tap_access.txt \
 	  > $(HANDOFF_DIR)/pid_top/work/tap_access.log 2>&1 || { cat $(HANDOFF_DIR)/pid_top/work/tap_access.log; exit 1; }
+	$(MAKE) --no-print-directory check-idcode IDCODE_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_idcode_bits.txt \
+	  > $(HANDOFF_DIR)/pid_top/work/idcode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pid_top/work/idcode.log; exit 1; }
+	CHECK_DEF=build/flow/pid_slice/final/pid_slice.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/pid_slice/config.mk \
+	  SPARE_LIST=$(HANDOFF_DIR)/pid_slice/pid_slice_spares.txt $(PNR_RUN) scripts/check_spares.tcl \
+	  > $(HANDOFF_DIR)/pid_slice/work/spares.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pid_slice/work/spares.log; exit 1; }
+	CHECK_DEF=$(TOP_OUT)/final/pid_top.def CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/pid_top/config.mk \
+	  SPARE_LIST=$(HANDOFF_DIR)/pid_top/pid_top_spares.txt $(TOP_PNR_RUN) scripts/check_spares.tcl \
+	  > $(HANDOFF_DIR)/pid_top/work/spares.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pid_top/work/spares.log; exit 1; }
 
 # layout, netlist, pin order and parasitics of a level
 define HANDOFF_FILES

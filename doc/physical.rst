@@ -540,3 +540,236 @@ slice leaves the top open through its check of the hardened block. Every
 800 um window over the slices is judged in the top's run. Activ is the
 tightest figure in the slice, 0.33 points over the minimum, as its free area
 is only the halos and the core's edge.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+later fix can be made in Metal1 to TopMetal2 alone. Every cluster holds the
+same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held at
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 0, ``RESET_B`` at 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - 0
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 0
+   * - ``sg13g2_antennanp``
+     - 2
+     - pin left open
+   * - ``sg13g2_tielo``
+     - 4
+     - drive the 26 inputs held at 0, 6 or 7 each
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the flop's ``RESET_B``
+
+A cluster takes 225 um2: 178 um2 of logic, 36 um2 of tie cells and 11 um2 of
+diodes. The flop's reset is held high, so each cluster also carries a constant
+one for a later change. Liberty limits every net to a fanout of 8, which sets
+the four tie cells for the low inputs. Every input of a spare is on a tie net
+of its own cluster and every output is open, so no spare is on a scan chain
+or a clock tree. The scan flop lets a register added later be stitched into a
+chain in metal.
+
+The cells of cluster ``NN`` are named ``spare_NN_CELL_K`` (for example
+``spare_07_nand2_1_1``) and its tie nets ``spare_NN_low_K`` and
+``spare_NN_high_0``. The prefix, the mix, the grids and the expected number of
+clusters are the ``SPARE_*`` settings of each level's ``config.mk``.
+
+``flow/scripts/spares.tcl`` runs after global placement, before repair,
+detailed placement and the tree. It drops every grid point that lies over no
+row, which is every point in a macro or its halo, and stops unless the grid
+gives the planned number of clusters. The cells are stacked in three rows
+centred on the point and legalized by detailed placement. All spares but the
+flops are set dont_touch, and so are the tie nets, so that repair neither
+resizes, buffers nor removes them. The flops stay free, because a dont_touch
+flop stops the tree builder (ODB-0370). At the top the spares are locked
+after detailed placement (``flow/scripts/spare_lock.tcl``). The tree, the hold
+repair and the diodes at the slices' pins are legalized later, and each pass
+pushed free spares aside, until a cluster in a channel spanned 400 um.
+
+Slice grid
+~~~~~~~~~~
+
+The slice's grid is 11 x 7 points at 150 x 129 um from (80, 15) um. The
+points in the two banks, in ``u_coef`` and in their halos are dropped, which
+leaves 52 clusters. On a full grid no cell is farther than half of each
+pitch, 75 + 64.5 = 139.5 um, from a cluster. Beside a dropped point the
+nearest cluster is farther. Clusters also settle a few microns off their
+points, so the worst distance on the routed slice is 152.3 um (a capture
+register of ``u_bank_b`` at (304.08, 610.47) um).
+
+The tree builder answers small changes of the placement with quite different
+trees, and the hold repair after it with up to 380 more buffers. The grid was
+therefore chosen by its routed result among these, all placed and built to the
+tree on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (x y columns rows pitch_x pitch_y)
+     - Clusters
+     - Tree latency (ns)
+     - Hold buffers at the tree
+     - Routed result
+   * - none (release 1.1)
+     - 0
+     - 1.53 to 1.60
+     - 877
+     - 56.6%
+   * - ``{80 20 11 7 150 130}``
+     - 52
+     - 1.50 to 1.58
+     - 813
+     - clock trunk check fails: the route from the ``clk`` pin to its
+       trunk driver took Metal4 at the default width beside the cluster at
+       (980, 800) um
+   * - ``{80 20 11 6 150 130} {905 800 5 1 150 0}``
+     - 51
+     - 2.16 to 2.23
+     - 1,193
+     - 58.0%, outside the band of 56% +/- 2 points
+   * - ``{80 20 11 6 150 130} {880 800 5 1 160 0}``
+     - 51
+     - 2.08 to 2.15
+     - 1,059
+     - not routed
+   * - ``{80 20 11 6 150 130} {830 790 6 1 150 0}``
+     - 52
+     - 1.89 to 1.96
+     - 1,075
+     - not routed
+   * - ``{80 20 11 6 150 130} {905 795 5 1 150 0}``
+     - 51
+     - 1.43 to 1.52
+     - 1,062
+     - not routed
+   * - ``{75 20 11 7 150 130}``
+     - 52
+     - 2.07 to 2.16
+     - 1,125
+     - not routed
+   * - ``{80 15 11 7 150 130}``
+     - 52
+     - 1.52 to 1.60
+     - 1,097
+     - not routed
+   * - ``{85 20 11 7 150 130}``
+     - 52
+     - 1.39 to 1.47
+     - 999
+     - not routed
+   * - ``{80 15 11 7 150 129}``
+     - 52
+     - 1.68 to 1.74
+     - 889
+     - 57.5%, every check passes
+
+The late trees (2.1 ns and more) are built from a narrower choice of cells
+(``tools/README.rst``). The spares themselves do not cause them: with every spare taken out of the same placed database, the tree and its
+hold buffers came out the same (1,171 against 1,193). Locking the slice's spares after detailed
+placement, as the top does, also moved its tree (2.39 to 2.45 ns, 1,099 hold
+buffers, 57.8% routed). Without the lock they stay within 50 um of their
+points, so only the top locks them. A later change of the slice's placement
+can move the tree again, and it needs the routed utilization checked against
+the band.
+
+Top grid
+~~~~~~~~
+
+The top's placer and repair put cells in every part of its rows: the east
+column holds the top's logic, the band of the reorder buffers their capture
+registers, the west margin the IQ port buffers and their hold delays, and the
+channels and the north band buffers on the slices' pins and, in the layout of
+this change, a few of the top's own gates. Cells in the channels'
+west halves did not appear in release 1.1. The grids therefore cover every row
+but the band west of the reorder buffers, which its soft blockage keeps empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Grid (x y columns rows pitch_x pitch_y)
+     - Clusters
+   * - east column
+     - ``{1760 97.65 1 26 0 144.27}``
+     - 26
+   * - band of the reorder buffers
+     - ``{930 232 4 1 200 0}``
+     - 4
+   * - west margin
+     - ``{23 271.46 1 12 0 288.54}``
+     - 12
+   * - channels
+     - ``{285 1107.54 6 3 262 865.62}``
+     - 18
+   * - north band
+     - ``{180 3704 7 1 230 0}``
+     - 7
+
+The column's pitch is a sixth of the slice pitch (865.62 um) and the west
+margin's a third, so that a column point stands level with the middle of each
+channel (1,107.54 um and every slice pitch above it). The 67 clusters take
+15,074 um2, 0.22 points of the top's core.
+
+Checks
+~~~~~~
+
+The slice's floorplan check counts the spares apart from the scan flops. It
+fails if a cell under the prefix is not in the plan, if a planned one is
+missing and if a spare is on a chain. ``make check-floorplan-bad`` shows it
+failing on a copy with ``spare_00_sdfrbp_1_0`` stitched into a chain and on one
+without ``spare_51_buf_4_0``.
+
+``make check-spares`` and ``make check-spares-top`` read back each level's
+final DEF (``scripts/check_spares.tcl``). Each fails if a planned spare is
+missing or has another cell than the plan's, if an input is on any net but its
+own tie net, if an output or a diode pin is connected, or if a tie net reaches
+anything beyond its planned loads. It writes the spare cell list (instance,
+cell, x and y of the lower-left corner in um) to
+``build/checks/spares/LEVEL_spares.txt``, and reports the utilization and the
+worst Manhattan distance from a logic cell to the centre of its nearest
+cluster. Fill cells, diodes, tie cells and the spares themselves are left
+out of that distance, since a later change takes its constants from the
+clusters' tie cells. The check fails where a cell is farther than the level's
+``SPARE_REACH`` (160 um at both levels). ``make check-spares-bad`` shows it
+failing on a copy of the routed slice with one spare resized, one input moved
+onto ``test_mode``, one output joined to ``scan_en`` and one spare taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pid_slice``
+     - ``pid_top``
+   * - clusters and cells
+     - 52, 988
+     - 67, 1,273
+   * - spare area (um2, points of the core)
+     - 11,699 (0.88)
+     - 15,074 (0.22)
+   * - routed utilization (release 1.1)
+     - 57.5% (56.6%)
+     - 85.7%
+   * - worst distance to a cluster (um)
+     - 152.3
+     - 159.9
+   * - worst setup and hold slack by sign-off (ns; release 1.1)
+     - 0.925, 0.100 (1.008, 0.093)
+     - 0.840, 0.092 (1.024, 0.090)
+
+The slack is that of sign-off's timing checks on the routed layouts, over
+every mode and corner. The repair after placement reports the diodes' 104
+open pins as floating pins, and the scan shift test lists
+the spare flops as scan flops outside every chain.

@@ -437,6 +437,67 @@ macro about 0.5 ns ahead of the registers around it eases both.
 an access can damage the word being accessed. The coefficients must be loaded
 again after a core reset and after memory BIST, before the block is enabled.
 
+Metal-only changes
+------------------
+
+From release 1.2 on, the base layers of both levels carry what a later fix
+needs, so that the fix changes only Metal1 to TopMetal2, the vias and the metal
+fill, and the base masks (NWell, Activ, GatPoly, the implants, Cont and their
+fill) are kept.
+
+Spare cells stand in clusters on a grid over the standard-cell rows, so that
+every logic cell is within about 150 um (Manhattan) of one. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - an added register, with reset, that can be stitched into a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function, with the inverters
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity and small loads
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a qualifier added to an existing term in one cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a bypass
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare, a parity or a conditional inversion
+   * - ``sg13g2_buf_4``
+     - 1
+     - a rerouted net that has grown long
+   * - ``sg13g2_antennanp``
+     - 2
+     - a diode for a rerouted net, which a metal-only change cannot add
+   * - ``sg13g2_tielo``
+     - 4
+     - the spares' inputs, at most eight a tie cell
+
+The mix is sized for the usual late fix: a missed condition, a wrong polarity
+or a status bit that must be held, which comes to about 20 gates and 4
+registers in one unit. A unit of about 300 um across has about four clusters
+within reach, so 44 gates and 4 registers, of which about half map onto a given
+fix. A cluster takes about 190 um2 of cells.
+
+Every spare input is tied to a tie cell of its cluster, never to a rail, every
+output is open, and the flop's clock and reset are on its tie net, so the flop
+is held in reset and is on no scan chain or clock tree.
+
+The IDCODE's version (bits 31:28) and manufacturer (bits 11:1) are set by
+``pid_idcode_fields``, one tie cell a bit with a tie cell of the other value
+abutting it, so that each of the 15 bits is flipped by moving its net from one
+cell of the pair to the other. The part number (bits 27:12) and bit 0 are
+plain logic. The pairs of release 1.2 give 0x15049001, as before.
+
 Size
 ----
 

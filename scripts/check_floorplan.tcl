@@ -165,6 +165,30 @@ set differences [bus_order_differences]
 foreach difference $differences { fail $difference }
 if {![llength $differences]} { puts "bus order: every bus on one edge in bit order" }
 
+# spare cells against the plan
+# Spares carry the plan's prefix and stay off every chain, so they are counted apart from the scan flops.
+source [file join [file dirname [info script]] .. flow scripts spare_plan.tcl]
+set plan [spare_settings $settings]
+set prefix [dict get $plan SPARE_PREFIX]
+set planned {}
+for {set index 0} {$index < [dict get $plan SPARE_CLUSTERS]} {incr index} {
+  set cluster [spare_cluster $plan $index]
+  foreach cell [concat [dict get $cluster cells] [dict get $cluster ties]] { dict set planned [lindex $cell 0] [lindex $cell 1] }
+}
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match $prefix* [$inst getName]]} continue
+  incr spares
+  if {![dict exists $planned [$inst getName]]} { fail "[$inst getName] has the spare prefix but is not in the plan" }
+}
+set missing [lmap name [dict keys $planned] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]
+foreach name [lrange $missing 0 9] { fail "$name of the spare plan is missing" }
+if {$spares != [dict size $planned]} {
+  fail "$spares spare cells, the plan has [dict size $planned] in [dict get $plan SPARE_CLUSTERS] clusters"
+} else {
+  puts "spares: $spares cells in [dict get $plan SPARE_CLUSTERS] clusters, as planned"
+}
+
 # scan chains: follow each from its scan input through the flops' scan data pins
 # Placement buffers the scan ports and long scan nets, so the trace walks through buffers and inverters.
 proc scan_sinks {net {depth 0}} {
@@ -190,6 +214,7 @@ proc scan_sinks {net {depth 0}} {
 
 set chains 0
 set covered 0
+set chained_spares 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -205,6 +230,10 @@ foreach bterm [$block getBTerms] {
     lassign [lindex $sinks 0] kind sink
     if {$kind eq "port"} { set end $sink; break }
     set last [$sink getInst]
+    if {[string match $prefix* [$last getName]]} {
+      fail "spare cell [$last getName] is on the chain from [$bterm getName]"
+      incr chained_spares
+    }
     incr length
     if {$length > 1000000} { fail "chain from [$bterm getName] loops"; break }
     set net [[$last findITerm Q] getNet]
@@ -215,9 +244,10 @@ foreach bterm [$block getBTerms] {
   incr chains
   incr covered $length
 }
+set covered [expr {$covered - $chained_spares}]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match $prefix* [$inst getName]]} { incr scan_flops }
 }
 if {$chains != $expected_chains} { fail "$chains scan chains, expected $expected_chains" }
 if {$covered != $scan_flops} { fail "chains hold $covered of $scan_flops scan flops" }

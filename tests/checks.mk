@@ -496,3 +496,45 @@ check-idcode-bad:
 	  grep -m1 "$$expected" $(IDCODE_BAD)/$$case.log; \
 	done
 	@echo "check-idcode rejected a pair pulled apart, a version that the ties do not give and a missing database, as it must"
+
+# Spare cells
+
+.PHONY: check-spares check-spares-top check-spares-bad
+
+SPARES_OUT := $(CHECKS_OUT)/spares
+SPARES_BAD := $(CHECKS_OUT)/spares_bad
+SPARES_DEF ?= build/flow/pid_slice/final/pid_slice.def
+SPARES_TOP_DEF ?= build/flow/pid_top/final/pid_top.def
+
+# spare cells of the routed slice and top against their plans, with the spare cell list of each
+check-spares:
+	CHECK_DEF=$(SPARES_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/pid_slice/config.mk \
+	  SPARE_LIST=$(SPARES_OUT)/pid_slice_spares.txt $(PNR_RUN) scripts/check_spares.tcl
+
+check-spares-top:
+	CHECK_DEF=$(SPARES_TOP_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/pid_top/config.mk \
+	  SPARE_LIST=$(SPARES_OUT)/pid_top_spares.txt $(TOP_PNR_RUN) scripts/check_spares.tcl
+
+# The slice's read-back must fail on a copy of its routed DEF with spare_03_nand2_1_0 turned into a
+# nand2_2, an input of spare_05_nand2_1_1 moved from its tie net onto test_mode, the output of
+# spare_07_inv_2_0 joined to scan_en and spare_09_buf_4_0 taken out.
+check-spares-bad:
+	rm -rf $(SPARES_BAD)
+	mkdir -p $(SPARES_BAD)
+	awk '$$1 == "-" && $$2 == "spare_03_nand2_1_0" && $$3 == "sg13g2_nand2_1" { $$3 = "sg13g2_nand2_2"; resized = 1 } \
+	  /^NETS / { nets = 1 } \
+	  nets && index($$0, "( spare_05_nand2_1_1 B )") { sub(/\( spare_05_nand2_1_1 B \)/, ""); freed = 1 } \
+	  nets && $$1 == "-" && $$2 == "test_mode" { sub(/\( PIN test_mode \)/, "& ( spare_05_nand2_1_1 B )"); moved = 1 } \
+	  nets && $$1 == "-" && $$2 == "scan_en" { sub(/\( PIN scan_en \)/, "& ( spare_07_inv_2_0 Y )"); loaded = 1 } \
+	  { print } END { exit !(resized && freed && moved && loaded) }' $(SPARES_DEF) > $(SPARES_BAD)/edited.def
+	test $$(diff $(SPARES_DEF) $(SPARES_BAD)/edited.def | grep -c '^>') -eq 4
+	$(call drop_component,$(SPARES_BAD)/edited.def,spare_09_buf_4_0,$(SPARES_BAD)/pid_slice.def)
+	if CHECK_DEF=$(SPARES_BAD)/pid_slice.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/pid_slice/config.mk \
+	  SPARE_LIST=$(SPARES_BAD)/pid_slice_spares.txt $(PNR_RUN) scripts/check_spares.tcl > $(SPARES_BAD)/check.log 2>&1; then \
+	  cat $(SPARES_BAD)/check.log; echo "check-spares passed a resized, a rewired, a loaded and a missing spare"; exit 1; \
+	fi
+	grep "FAIL: spare_03_nand2_1_0 is sg13g2_nand2_2, the plan has sg13g2_nand2_1" $(SPARES_BAD)/check.log
+	grep "FAIL: spare_05_nand2_1_1/B is on test_mode, not on its tie net spare_05_low_" $(SPARES_BAD)/check.log
+	grep "FAIL: spare_07_inv_2_0/Y drives 2 loads on scan_en" $(SPARES_BAD)/check.log
+	grep "FAIL: spare_09_buf_4_0 is missing" $(SPARES_BAD)/check.log
+	@echo "check-spares rejected a resized, a rewired, a loaded and a missing spare, as it must"
