@@ -67,8 +67,9 @@ PLACE_DIR := $(OUT)/place
 LAYOUT_FREE_FILES := flow/scripts/slice_views.tcl
 LAYOUT_FILES_cts := $(wildcard flow/$(LEVEL)/cts*)
 LAYOUT_FILES_grt := $(wildcard flow/$(LEVEL)/route*)
+LAYOUT_FILES_eco := flow/scripts/antenna_eco.tcl scripts/antenna_summary.py
 LAYOUT_FILES_final := $(wildcard flow/scripts/stage_*.tcl) scripts/fill.py
-PLACE_INPUTS := $(filter-out $(LAYOUT_FILES_cts) $(LAYOUT_FILES_grt) $(LAYOUT_FILES_final) $(LAYOUT_FREE_FILES),\
+PLACE_INPUTS := $(filter-out $(LAYOUT_FILES_cts) $(LAYOUT_FILES_grt) $(LAYOUT_FILES_eco) $(LAYOUT_FILES_final) $(LAYOUT_FREE_FILES),\
   $(wildcard flow/$(LEVEL)/* flow/scripts/* constraints/$(LEVEL)/*)) tools/tools.mk
 PLACE_STAMP := $(PLACE_DIR)/.stamp-$(call hash_of,$(SYNTH_STAMP) $(PLACE_INPUTS))
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -117,7 +118,7 @@ ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(LEVE
   WORK_HOME=$(ORFS_WORK) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(PNR_TOOL) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(LEVEL).v) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(foreach file,1_2_yosys.v 1_2_yosys.sdc,-o $(ORFS_RESULTS)/$(file))
-LAYOUT_STAGES := cts grt route final
+LAYOUT_STAGES := cts grt route eco final
 LAYOUT_PREVIOUS_cts := $(PLACE_STAMP)
 LAYOUT_RESULTS_cts := 4_1_cts.odb 4_cts.odb
 LAYOUT_KEEP_cts := 3_place.odb 3_place.sdc
@@ -135,18 +136,22 @@ LAYOUT_CLEAN_cts := 4_* 5_* 6_* route.guide
 LAYOUT_CLEAN_grt := 5_* 6_* route.guide
 LAYOUT_CLEAN_route := 5_2_* 5_3_* 5_route* 6_*
 LAYOUT_CLEAN_final := 6_*
-LAYOUT_LATER_cts := grt route final
-LAYOUT_LATER_grt := route final
-LAYOUT_LATER_route := final
+LAYOUT_LATER_cts := grt route eco final
+LAYOUT_LATER_grt := route eco final
+LAYOUT_LATER_route := eco final
+LAYOUT_LATER_eco := final
 LAYOUT_LATER_final :=
 LAYOUT_WNS_LIMIT_cts := -0.1
 LAYOUT_WNS_LIMIT_grt := -0.25
 LAYOUT_WNS_LIMIT_route := -0.1
+LAYOUT_WNS_LIMIT_eco := -0.1
 LAYOUT_WNS_LIMIT_final := -0.1
+LAYOUT_SETTINGS_eco := margin=$(ANTENNA_MARGIN_BAR):$(ANTENNA_MARGIN_VIA_BAR)
 LAYOUT_PREVIOUS_grt = $(LAYOUT_STAMP_cts)
 LAYOUT_PREVIOUS_route = $(LAYOUT_STAMP_grt)
-LAYOUT_PREVIOUS_final = $(LAYOUT_STAMP_route)
-$(foreach stage,$(LAYOUT_STAGES),$(eval LAYOUT_STAMP_$(stage) := $(OUT)/$(stage)/.stamp-$$(call hash_of,$$(LAYOUT_PREVIOUS_$(stage)) $$(LAYOUT_FILES_$(stage)))))
+LAYOUT_PREVIOUS_eco = $(LAYOUT_STAMP_route)
+LAYOUT_PREVIOUS_final = $(LAYOUT_STAMP_eco)
+$(foreach stage,$(LAYOUT_STAGES),$(eval LAYOUT_STAMP_$(stage) := $(OUT)/$(stage)/.stamp-$$(call hash_of,$$(LAYOUT_PREVIOUS_$(stage)) $$(LAYOUT_FILES_$(stage)) $$(LAYOUT_SETTINGS_$(stage)))))
 LAYOUT_EXTRA_final = cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final/$(LEVEL)_unfilled.gds && \
   $(FILL_RUN) --level $(LEVEL) --jobs $(THREADS) --in $(OUT)/final/$(LEVEL)_unfilled.gds --out $(OUT)/final/$(LEVEL).gds \
     --report $(OUT)/final/fill.txt > $(OUT)/final/fill.log 2>&1 && cat $(OUT)/final/fill.txt && \
@@ -182,7 +187,53 @@ $$(LAYOUT_STAMP_$(1)): | $$(LAYOUT_PREVIOUS_$(1))
 	echo "layout: stage $(1) took $$$$(( $$$$(date +%s) - $$$$(cat $$(OUT)/$(1)/start) )) s" | tee $$(OUT)/$(1)/runtime
 	touch $$@
 endef
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call LAYOUT_STAGE,$(stage))))
+$(foreach stage,$(filter-out eco,$(LAYOUT_STAGES)),$(eval $(call LAYOUT_STAGE,$(stage))))
+
+# antenna diodes from the strict deck at the margin bars
+# The deck runs on a GDS of the route stage's database, every marked gate of the level gets a diode
+# beside it, and the diodes' nets are routed again. The final stage then writes the layout anew. The
+# thread count is fixed, so that the stage routes alike wherever it runs.
+ECO_THREADS := 3
+ECO_PNR_RUN = $(PNR_TOOL) -no_init -threads $(ECO_THREADS) -exit
+config_value = $(strip $(shell awk '$$1 == "export" && $$2 == "$(2)" { $$1 = $$2 = $$3 = ""; print; exit }' $(1)))
+ECO_SETTINGS_pid_slice = ECO_LAYERS_TCL=flow/pid_slice/route_layers.tcl \
+  FILL_CELLS="$(call config_value,flow/pid_slice/route.mk,FILL_CELLS)" \
+  MIN_ROUTING_LAYER=$(call config_value,flow/pid_slice/config.mk,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call config_value,flow/pid_slice/config.mk,MAX_ROUTING_LAYER)
+
+$(LAYOUT_STAMP_eco): | $(LAYOUT_STAMP_route)
+	@echo "layout: stage eco of $(LEVEL)"
+	rm -rf $(OUT)/eco $(OUT)/final $(ORFS_RESULTS)/6_*
+	mkdir -p $(OUT)/eco
+	date +%s > $(OUT)/eco/start
+	cp $(OUT)/route/$(LEVEL).odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish \
+	  > $(OUT)/eco/flow.log 2>&1 || { tail -40 $(OUT)/eco/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $(OUT)/eco/$(LEVEL)_routed.gds
+	cp $(ORFS_RESULTS)/6_final.def $(OUT)/eco/$(LEVEL)_routed.def
+	rm -f $(ORFS_RESULTS)/6_*
+	$(call antenna_deck,$(OUT)/eco/antenna_strict.drc)
+	$(call antenna_rules,$(ANTENNA_MARGIN_BAR),$(ANTENNA_MARGIN_VIA_BAR),$(OUT)/eco/rules_margin.json)
+	$(call antenna_run,$(OUT)/eco/antenna_strict.drc,$(OUT)/eco/$(LEVEL)_routed.gds,$(LEVEL),$(OUT)/eco/$(LEVEL)_routed.lyrdb,$(OUT)/eco/rules_margin.json)
+	python3 scripts/antenna_summary.py --lyrdb $(OUT)/eco/$(LEVEL)_routed.lyrdb --def $(OUT)/eco/$(LEVEL)_routed.def \
+	  $(ANTENNA_SLICE_CELLS) --bar $(ANTENNA_MARGIN_BAR) --via-bar $(ANTENNA_MARGIN_VIA_BAR) \
+	  --gates $(OUT)/eco/gates.txt --report $(OUT)/eco/antenna.txt > $(OUT)/eco/antenna.log 2>&1 \
+	  || { tail -30 $(OUT)/eco/antenna.log; exit 1; }
+	grep -E "^\(|^Gates over|^antenna: [0-9]" $(OUT)/eco/antenna.txt
+	ECO_ODB=$(OUT)/route/$(LEVEL).odb ECO_GATES=$(OUT)/eco/gates.txt ECO_OUT_ODB=$(ORFS_RESULTS)/5_route.odb \
+	  ECO_DRC=$(OUT)/eco/route_drc.rpt $(ECO_SETTINGS_$(LEVEL)) \
+	  $(ECO_PNR_RUN) flow/scripts/antenna_eco.tcl > $(OUT)/eco/eco.log 2>&1 || { tail -30 $(OUT)/eco/eco.log; exit 1; }
+	grep -E "^antenna eco:" $(OUT)/eco/eco.log
+	cp $(ORFS_RESULTS)/5_route.odb $(OUT)/eco/$(LEVEL).odb
+	STAGE_ODB=$(OUT)/eco/$(LEVEL).odb STAGE_DEF=$(OUT)/eco/$(LEVEL).def \
+	  $(PNR_RUN) flow/scripts/write_stage_def.tcl > $(OUT)/eco/def.log
+	STAGE=eco STAGE_ODB=$(OUT)/eco/$(LEVEL).odb STAGE_LIBS_slow="$(SLOW_LIBS)" STAGE_LIBS_fast="$(FAST_LIBS)" \
+	  LEVEL=$(LEVEL) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_WNS_LIMIT=$(LAYOUT_WNS_LIMIT_eco) \
+	  $(PNR_RUN) flow/scripts/stage_timing.tcl 2>&1 | tee $(OUT)/eco/timing.log | grep -E "^(stage|FAIL)"
+	PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(OUT)/eco/$(LEVEL).def PICTURE_PNG=$(OUT)/eco/$(LEVEL).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $(OUT)/eco/picture.log 2>&1
+	echo "layout: stage eco took $$(( $$(date +%s) - $$(cat $(OUT)/eco/start) )) s" | tee $(OUT)/eco/runtime
+	touch $@
 
 # views of the routed slice for the top, each corner in its own session
 VIEWS_DIR := build/flow/pid_slice/views
@@ -419,7 +470,7 @@ ci: model
 # top level: pid_top with the four slices as hardened blocks
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract place-top cts-top grt-top route-top final-top views-top top-stage check-floorplan-top column-demand \
+.PHONY: abstract place-top cts-top grt-top route-top eco-top final-top views-top top-stage check-floorplan-top column-demand \
   check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
 
 TOP_THREADS := 5
@@ -507,21 +558,24 @@ TOP_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.r
 # content hashes: each stage's stamp names the stage before it, so a change reruns what follows
 top_hash = $(shell (echo $(1) $(2); cat $(2) 2>/dev/null) | sha256sum | cut -c1-16)
 TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_top/config.mk \
-  $(filter-out $(LAYOUT_FREE_FILES),$(wildcard constraints/pid_top/* flow/scripts/*)) $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
+  $(filter-out $(LAYOUT_FREE_FILES) $(LAYOUT_FILES_eco),$(wildcard constraints/pid_top/* flow/scripts/*)) \
+  $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
 TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
 TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/global_route_repair.tcl flow/pid_top/hold_repair.tcl
 TOP_STAGE_FILES_route := flow/pid_top/thin_fillers.tcl
+TOP_STAGE_FILES_eco := $(LAYOUT_FILES_eco) $(SLICE_GDS_FILE)
 TOP_STAGE_FILES_final := scripts/fill.py $(SLICE_GDS_FILE)
-TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route final,$(TOP_STAGE_FILES_$(stage))) flow/pid_top/views.tcl,\
+TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route eco final,$(TOP_STAGE_FILES_$(stage))) flow/pid_top/views.tcl,\
   $(wildcard flow/pid_top/*))
 TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(TOP_PLACE_FILES))
 TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
 TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP) extra=$(TOP_HOLD_PIN_EXTRA),$(TOP_STAGE_FILES_grt))
 TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP) thin=$(TOP_THIN_CLEARANCE):$(TOP_THIN_MIN_RUN),$(TOP_STAGE_FILES_route))
-TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP),$(TOP_STAGE_FILES_final))
+TOP_ECO_STAMP := $(TOP_OUT)/eco/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP) $(LAYOUT_SETTINGS_eco),$(TOP_STAGE_FILES_eco))
+TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ECO_STAMP),$(TOP_STAGE_FILES_final))
 
 # The views are settled before the stamps are named, so each stage runs in a second make.
-place-top cts-top grt-top route-top final-top: abstract
+place-top cts-top grt-top route-top eco-top final-top: abstract
 	$(MAKE) --no-print-directory top-stage TOP_STAGE=$(@:-top=)
 
 top-stage: $(TOP_$(shell echo $(TOP_STAGE) | tr a-z A-Z)_STAMP)
@@ -533,7 +587,7 @@ define top_stage_report
 	$(foreach corner,slow fast,for mode in $(TOP_TIMING_MODES); do \
 	  TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$(corner) TIMING_ODB=$(2) \
 	    TIMING_LIBS="$(TOP_CORNER_LIBS_$(corner))" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    $(if $(filter route final,$(1)),TIMING_DEF=$(TOP_OUT)/$(1)/pid_top.def TIMING_LEFS="$(TOP_LEFS)" TIMING_RCX=$(TOP_RCX) $(TOP_STA_RUN),$(TOP_PNR_RUN)) \
+	    $(if $(filter route eco final,$(1)),TIMING_DEF=$(TOP_OUT)/$(1)/pid_top.def TIMING_LEFS="$(TOP_LEFS)" TIMING_RCX=$(TOP_RCX) $(TOP_STA_RUN),$(TOP_PNR_RUN)) \
 	    flow/pid_top/timing.tcl > $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log 2>&1 || exit 1; \
 	  grep -hE "^(setup|hold) WNS|^hold group|^tns" $(TOP_OUT)/$(1)/timing_$${mode}_$(corner).log; \
 	done;)
@@ -544,7 +598,7 @@ endef
 
 $(TOP_PLACE_STAMP):
 	$(MAKE) synth LEVEL=pid_top RTL_FILES="$(TOP_RTL_FILES)" THREADS=$(TOP_THREADS)
-	rm -rf $(TOP_ORFS) $(TOP_PLACE) $(TOP_OUT)/cts $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -rf $(TOP_ORFS) $(TOP_PLACE) $(TOP_OUT)/cts $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/eco $(TOP_OUT)/final
 	mkdir -p $(TOP_RESULTS) $(TOP_PLACE)
 	cp $(TOP_OUT)/synth/pid_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/pid_top/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -572,7 +626,7 @@ $(TOP_PLACE_STAMP):
 
 # clock trees, trunks and repair on the built tree
 $(TOP_CTS_STAMP): $(TOP_PLACE_STAMP)
-	rm -rf $(TOP_OUT)/cts $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -rf $(TOP_OUT)/cts $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/eco $(TOP_OUT)/final
 	rm -f $(TOP_RESULTS)/[456]_*
 	mkdir -p $(TOP_OUT)/cts
 	date +%s > $(TOP_OUT)/cts/start
@@ -583,7 +637,7 @@ $(TOP_CTS_STAMP): $(TOP_PLACE_STAMP)
 
 # antenna diodes at the slices, global route and its repairs
 $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
-	rm -rf $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -rf $(TOP_OUT)/grt $(TOP_OUT)/route $(TOP_OUT)/eco $(TOP_OUT)/final
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	mkdir -p $(TOP_OUT)/grt
 	date +%s > $(TOP_OUT)/grt/start
@@ -598,7 +652,7 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 
 # detailed route, antenna repair and fill cells
 $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
-	rm -rf $(TOP_OUT)/route $(TOP_OUT)/final
+	rm -rf $(TOP_OUT)/route $(TOP_OUT)/eco $(TOP_OUT)/final
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	mkdir -p $(TOP_OUT)/route
 	date +%s > $(TOP_OUT)/route/start
@@ -611,8 +665,43 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	$(call top_stage_report,route,$(TOP_RESULTS)/5_route.odb)
 	touch $@
 
+# antenna diodes from the strict deck at the margin bars, as for the slice
+# The deck reads the GDS with the slices merged. Marked gates inside a slice are the slice's to fix, so
+# they are listed and left.
+ECO_SETTINGS_pid_top = ECO_LAYERS_TCL=flow/pid_top/fastroute.tcl \
+  FILL_CELLS="$(call config_value,flow/pid_top/config.mk,FILL_CELLS)" \
+  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER,$(name)=$(call config_value,flow/pid_top/config.mk,$(name)))
+
+$(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
+	rm -rf $(TOP_OUT)/eco $(TOP_OUT)/final
+	rm -f $(TOP_RESULTS)/6_*
+	mkdir -p $(TOP_OUT)/eco
+	date +%s > $(TOP_OUT)/eco/start
+	cp $(TOP_OUT)/route/pid_top.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish do-gds > $(TOP_OUT)/eco/flow.log 2>&1 || { tail -40 $(TOP_OUT)/eco/flow.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/eco/pid_top_routed.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_OUT)/eco/pid_top_routed.def
+	rm -f $(TOP_RESULTS)/6_*
+	$(call antenna_deck,$(TOP_OUT)/eco/antenna_strict.drc)
+	$(call antenna_rules,$(ANTENNA_MARGIN_BAR),$(ANTENNA_MARGIN_VIA_BAR),$(TOP_OUT)/eco/rules_margin.json)
+	$(call antenna_run,$(TOP_OUT)/eco/antenna_strict.drc,$(TOP_OUT)/eco/pid_top_routed.gds,pid_top,$(TOP_OUT)/eco/pid_top_routed.lyrdb,$(TOP_OUT)/eco/rules_margin.json)
+	python3 scripts/antenna_summary.py --lyrdb $(TOP_OUT)/eco/pid_top_routed.lyrdb --def $(TOP_OUT)/eco/pid_top_routed.def \
+	  $(ANTENNA_TOP_CELLS) --bar $(ANTENNA_MARGIN_BAR) --via-bar $(ANTENNA_MARGIN_VIA_BAR) \
+	  --gates $(TOP_OUT)/eco/gates.txt --report $(TOP_OUT)/eco/antenna.txt > $(TOP_OUT)/eco/antenna.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/eco/antenna.log; exit 1; }
+	grep -E "^\(|^Gates over|^Markers on the slice|^antenna: [0-9]" $(TOP_OUT)/eco/antenna.txt
+	ECO_ODB=$(TOP_OUT)/route/pid_top.odb ECO_GATES=$(TOP_OUT)/eco/gates.txt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	  ECO_DRC=$(TOP_OUT)/eco/route_drc.rpt $(ECO_SETTINGS_pid_top) \
+	  $(ECO_PNR_RUN) flow/scripts/antenna_eco.tcl > $(TOP_OUT)/eco/eco.log 2>&1 || { tail -30 $(TOP_OUT)/eco/eco.log; exit 1; }
+	grep -E "^antenna eco:" $(TOP_OUT)/eco/eco.log
+	THIN_ODB=$(TOP_RESULTS)/5_route.odb THIN_CLEARANCE=$(TOP_THIN_CLEARANCE) THIN_MIN_RUN=$(TOP_THIN_MIN_RUN) \
+	  $(TOP_PNR_RUN) flow/pid_top/thin_fillers.tcl > $(TOP_OUT)/eco/thin_fillers.log 2>&1 || { tail -20 $(TOP_OUT)/eco/thin_fillers.log; exit 1; }
+	grep "^thin fillers:" $(TOP_OUT)/eco/thin_fillers.log
+	$(call top_stage_report,eco,$(TOP_RESULTS)/5_route.odb)
+	touch $@
+
 # final report, final DEF and the GDS with the slice's merged
-$(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
+$(TOP_FINAL_STAMP): $(TOP_ECO_STAMP)
 	rm -rf $(TOP_OUT)/final
 	rm -f $(TOP_RESULTS)/6_*
 	mkdir -p $(TOP_OUT)/final

@@ -773,3 +773,61 @@ The slack is that of sign-off's timing checks on the routed layouts, over
 every mode and corner. The repair after placement reports the diodes' 104
 open pins as floating pins, and the scan shift test lists
 the spare flops as scan flops outside every chain.
+
+Antenna margin
+--------------
+
+Both levels keep 10% under the kit's antenna limits, as judged by the strict
+copy of the kit's deck (:doc:`Strict antenna check of the top
+<../runs/antenna_top>`). Every net of every class must stay at or under these
+bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Ratio to the gate area
+     - Kit's limit
+     - Margin bar
+   * - Ant.b
+     - cumulative metal, Metal1 to TopMetal2
+     - 200
+     - 180
+   * - Ant.d
+     - cumulative via, Via1 to TopVia2
+     - 20
+     - 18
+
+The router's own repair, with its 30% ratio margin, does not reach these bars
+for two reasons. It takes a net as protected once any diffusion joins it, even
+through a higher metal, and at the top it sees no antenna area through the
+slice abstract. Two steps of the flow close the gap.
+
+Before global routing, the slice places an ``sg13g2_antennanp`` beside every
+gate that a north input reaches and beside the driver of every north output
+(``flow/pid_slice/route_north_antennas.tcl``). These are the pins that the
+top's wires reach across the channels. The diode goes in before the nets are
+routed, so that the router joins it low on the net, next to its gate.
+
+After detailed routing, each level runs a diode stage (``make eco
+LEVEL=pid_slice`` and ``make eco-top``) between the route and final stages.
+The stage streams a GDS of the routed database and runs the strict deck on it
+with Ant.b and Ant.d lowered to the margin bars, through a run-time copy of the
+kit's rule values. ``scripts/antenna_summary.py`` maps every marker to its gate
+and pin through the cells' own layouts and to its net through the DEF, and
+writes the level's own gates over the bars to ``gates.txt``. A marker that
+maps to no gate stops the stage. ``flow/scripts/antenna_eco.tcl`` then takes
+the fill cells out, places a diode beside each listed gate on the gate's net,
+legalizes the diodes with every other cell locked, routes the diodes' nets
+again, and fills the rows again. The top then thins its fill cells as after
+the route stage. The final stage writes the layout from the stage's database.
+The stage routes with a fixed count of three threads, so that it gives the
+same layout wherever it runs.
+
+A gate that the top's run marks inside a slice or an SRAM cannot take a diode
+at the top. The top's list names it, with ``in its block``, and the fix belongs
+to that block's own flow.
+
+``make antenna-ratios-slice`` and ``make antenna-ratios-top`` run the deck
+again on the final GDS with Ant.b and Ant.d lowered to 50 and 5, list the worst
+net of each class, and fail if any net is over the margin bars.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Strict antenna summary of the top
+# Strict antenna summary of a level
 
 import argparse
 import collections
@@ -14,6 +14,12 @@ CLASSES = [
     ("b", "top nets driven by slice outputs"),
     ("c", "top-only nets"),
     ("d", "clock nets (clk, pclk, tck trees)"),
+]
+SLICE_CLASSES = [
+    ("a", "nets from the slice's inputs"),
+    ("b", "nets to the slice's outputs"),
+    ("c", "slice-only nets"),
+    ("d", "clock nets (clk tree)"),
 ]
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
@@ -131,9 +137,11 @@ def read_lefs(paths):
 def read_def(path):
     components = {}
     nets = {}
+    directions = {}
     units = 1000.0
     section = None
     net = None
+    pin = None
     in_header = False
     with open(path) as handle:
         for line in handle:
@@ -142,10 +150,15 @@ def read_def(path):
                 continue
             if words[0] == "UNITS":
                 units = float(words[3])
-            elif words[0] in ("COMPONENTS", "NETS"):
+            elif words[0] in ("COMPONENTS", "NETS", "PINS"):
                 section = words[0]
-            elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS", "PINS"):
                 section = None
+            elif section == "PINS":
+                if words[0] == "-":
+                    pin = words[1]
+                if pin and "DIRECTION" in words:
+                    directions[pin] = words[words.index("DIRECTION") + 1]
             elif section == "COMPONENTS" and words[0] == "-":
                 status = next(word for word in ("PLACED", "FIXED") if word in words)
                 at = words.index(status)
@@ -170,7 +183,7 @@ def read_def(path):
                         in_header = False
                 if ";" in words:
                     net = None
-    return components, nets
+    return components, nets, directions
 
 
 def placement(component, macros):
@@ -319,15 +332,16 @@ def clock_root(net_name, nets, components, macros, drivers, pin_nets):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Strict antenna summary of the top")
+    parser = argparse.ArgumentParser(description="Strict antenna summary of a level")
     parser.add_argument("--lyrdb", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--slice-def", help="DEF of the slice, for a top that holds slices")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--cell-gds", required=True)
     parser.add_argument("--macro-gds", action="append", default=[])
     parser.add_argument("--bar", type=float, required=True, help="highest metal ratio that may stand")
     parser.add_argument("--via-bar", type=float, required=True, help="highest via ratio that may stand")
+    parser.add_argument("--gates", help="write the gates over the bars that this level can fix, and fail on none")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -338,10 +352,10 @@ def main():
             print(text, flush=True)
         lines.append(text)
 
-    def finish(failures):
+    def finish(failures, passed):
         for failure in failures:
             say(f"FAIL: {failure}")
-        say("antenna: FAIL" if failures else "antenna: PASS, no top net over the bars")
+        say("antenna: FAIL" if failures else passed)
         if arguments.report:
             with open(arguments.report, "w") as report:
                 report.write("\n".join(lines) + "\n")
@@ -354,35 +368,43 @@ def main():
         print(f"antenna: {len(markers)} markers; reading the LEFs, DEFs and {arguments.cell_gds}", flush=True)
         macros = read_lefs(arguments.lef)
         gates = read_gate_pins(arguments.cell_gds)
-        components, nets = read_def(arguments.def_file)
-        slice_components, slice_nets = read_def(arguments.slice_def)
+        components, nets, directions = read_def(arguments.def_file)
         top_level = Level(components, nets, macros, gates)
-        slice_level = Level(slice_components, slice_nets, macros, gates)
+        if arguments.slice_def:
+            slice_components, slice_nets, _ = read_def(arguments.slice_def)
+            slice_level = Level(slice_components, slice_nets, macros, gates)
         macro_pins = MacroPins(arguments.macro_gds)
     except (Failure, OSError) as error:
-        return finish([str(error)])
+        return finish([str(error)], "")
 
-    # classify the top's nets
+    # classify the level's nets
+    # At the top a net's class follows the slice pins on it, in a slice alone its own ports.
     slices = {name for name, component in components.items() if component["master"] == "pid_slice"}
-    slice_pins = macros["pid_slice"]["pins"]
+    if slices and not arguments.slice_def:
+        return finish([f"{top} holds slices, so --slice-def is needed"], "")
+    at_top = bool(slices)
     classes = {}
     drivers = {}
     for name, net in nets.items():
         kinds = set()
         for instance, pin in net["pins"]:
             if instance in slices:
-                kinds.add({"INPUT": "a", "OUTPUT": "b"}.get(slice_pins.get(pin), "c"))
+                kinds.add({"INPUT": "a", "OUTPUT": "b"}.get(macros["pid_slice"]["pins"].get(pin), "c"))
+            elif instance == "PIN" and not at_top:
+                kinds.add({"INPUT": "a", "OUTPUT": "b"}.get(directions.get(pin), "c"))
             elif instance != "PIN" and macros[components[instance]["master"]]["pins"].get(pin) == "OUTPUT":
                 drivers[name] = instance
         classes[name] = {"d"} if net["use"] == "CLOCK" else (kinds - {"c"} or {"c"})
     slice_port_nets = {}
-    for name, net in slice_nets.items():
-        for instance, pin in net["pins"]:
-            if instance == "PIN":
-                slice_port_nets[name] = pin
+    if at_top:
+        for name, net in slice_nets.items():
+            for instance, pin in net["pins"]:
+                if instance == "PIN":
+                    slice_port_nets[name] = pin
 
-    # map each marker to a net
+    # map each marker to a gate and its net
     # The report keeps one placement of a block's own cell, and its markers stand for every placement.
+    # A gate is fixable here if it belongs to this level, not to a slice's or an SRAM's own layout.
     print("antenna: mapping markers to nets", flush=True)
     findings = []
     unmapped = []
@@ -393,6 +415,7 @@ def main():
             found = top_level.instance_at(point)
             net = None
             inside = None
+            gate = None
             component = components[found[0]] if len(found) == 1 else None
             if component and component["master"] == "pid_slice":
                 inside = found[0]
@@ -400,6 +423,7 @@ def main():
                 inner = slice_level.instance_at(local)
                 inner_component = slice_components[inner[0]] if len(inner) == 1 else None
                 slice_net = None
+                pin = None
                 if inner_component and context == "macro":
                     net = inner_component["master"]
                 elif inner_component and macros[inner_component["master"]]["class"] == "CORE":
@@ -410,45 +434,58 @@ def main():
                     slice_net = slice_level.pin_nets.get((inner[0], pin)) if pin else None
                 if slice_net and context == "slice":
                     net = f"pid_slice/{slice_net}"
+                    gate = (f"pid_slice/{inner[0]}", pin, False)
                 elif slice_net in slice_port_nets and context == "top":
                     net = top_level.pin_nets.get((inside, slice_port_nets[slice_net]))
+                    gate = (f"{inside}/{inner[0]}", pin, False)
             elif component and context == "macro":
                 net = component["master"]
             elif component and macros[component["master"]]["class"] == "CORE" and context == "top":
                 pin = top_level.gate_pin(found[0], point)
                 net = top_level.pin_nets.get((found[0], pin)) if pin else None
+                gate = (found[0], pin, True)
             elif component and context == "top":
                 pin = macro_pins.pin(component["master"], component["trans"].inverted() * point)
                 net = top_level.pin_nets.get((found[0], pin)) if pin else None
+                gate = (found[0], pin, True)
             if net is None:
                 unmapped.append((marker, point, found))
                 continue
-            findings.append({"marker": marker, "net": net, "where": context, "inside": inside})
+            findings.append({"marker": marker, "net": net, "where": context, "inside": inside, "gate": gate})
 
-    # gather each net's worst ratios
+    # gather each net's and each gate's worst ratios
     per_net = {}
+    per_gate = {}
     for finding in findings:
         marker = finding["marker"]
         entry = per_net.setdefault(finding["net"], {"where": finding["where"], "markers": 0, "metal": 0.0,
                                                     "layer": None, "via": 0.0, "other": set(), "inside": set(),
                                                     "markers_inside": 0})
+        entries = [entry]
+        if finding["gate"]:
+            instance, pin, fixable = finding["gate"]
+            entries.append(per_gate.setdefault((instance, pin), {"net": finding["net"], "fixable": fixable,
+                                                                 "metal": 0.0, "layer": None, "via": 0.0,
+                                                                 "other": set()}))
         entry["markers"] += 1
         if finding["inside"] and finding["where"] == "top":
             entry["inside"].add(finding["inside"])
             entry["markers_inside"] += 1
         rule, _, layer = marker["category"].partition("_")
-        if rule == "Ant.b":
-            if marker["ratio"] > entry["metal"] + 1e-6:
-                entry["metal"], entry["layer"] = marker["ratio"], layer
-            elif marker["ratio"] > entry["metal"] - 1e-6 and METALS.index(layer) < METALS.index(entry["layer"]):
-                entry["layer"] = layer
-        elif rule == "Ant.d":
-            entry["via"] = max(entry["via"], marker["ratio"])
-        else:
-            entry["other"].add(marker["category"])
+        for item in entries:
+            if rule == "Ant.b":
+                if marker["ratio"] > item["metal"] + 1e-6:
+                    item["metal"], item["layer"] = marker["ratio"], layer
+                elif marker["ratio"] > item["metal"] - 1e-6 and METALS.index(layer) < METALS.index(item["layer"]):
+                    item["layer"] = layer
+            elif rule == "Ant.d":
+                item["via"] = max(item["via"], marker["ratio"])
+            else:
+                item["other"].add(marker["category"])
     top_nets = {name: entry for name, entry in per_net.items() if entry["where"] == "top"}
 
     # summarize by net class
+    noun = "top net" if at_top else "net"
     contexts = collections.Counter("top" if marker["cell"] == top else marker["cell"] for marker in markers)
     say(f"Strict antenna rules on {top}: {len(markers)} markers"
         + "".join(f", {count} in {'the top' if cell == 'top' else cell}" for cell, count in sorted(contexts.items())))
@@ -456,7 +493,7 @@ def main():
         f"bars: metal {arguments.bar:g}, via {arguments.via_bar:g}")
     say()
     say(f"{'class':<40} {'markers':>8} {'nets':>5}  {'worst metal':>11}  {'net':<34} {'worst via':>9}  net")
-    for key, title in CLASSES:
+    for key, title in CLASSES if at_top else SLICE_CLASSES:
         members = {name: entry for name, entry in top_nets.items() if key in classes.get(name, {"c"})}
         cells = []
         for kind, limit in (("metal", limits["Ant.b"]), ("via", limits["Ant.d"])):
@@ -465,10 +502,11 @@ def main():
         say(f"({key}) {title:<36} {sum(entry['markers'] for entry in members.values()):>8} {len(members):>5}  "
             f"{cells[0][0]:>11}  {cells[0][1]:<34} {cells[1][0]:>9}  {cells[1][1]}")
 
-    # list each top net, the worst first
+    # list each net of the level, the worst first
+    # With a list of gates to write, a ratio over the bars is what the list is for, not a failure.
     if top_nets:
         say()
-        say(f"{'top net':<44} {'class':<8} {'metal':>7} {'reached on':<10} {'via':>6}  gates inside")
+        say(f"{noun:<44} {'class':<8} {'metal':>7} {'reached on':<10} {'via':>6}  gates inside")
     for rank, (name, entry) in enumerate(sorted(top_nets.items(), key=lambda item: (-item[1]["metal"], item[0]))):
         label = ",".join(sorted(classes.get(name, {"c"})))
         if label == "d":
@@ -476,9 +514,9 @@ def main():
         say(f"{name:<44} {label:<8} {entry['metal']:>7.1f} {entry['layer'] or '-':<10} {entry['via']:>6.1f}  "
             f"{','.join(sorted(entry['inside'])) or '-'}"
             + (f"  also {','.join(sorted(entry['other']))}" if entry["other"] else ""), quiet=rank >= 20)
-        if entry["metal"] > arguments.bar:
+        if entry["metal"] > arguments.bar and not arguments.gates:
             failures.append(f"{name}: metal ratio {entry['metal']:.1f} over the bar of {arguments.bar:g}")
-        if entry["via"] > arguments.via_bar:
+        if entry["via"] > arguments.via_bar and not arguments.gates:
             failures.append(f"{name}: via ratio {entry['via']:.1f} over the bar of {arguments.via_bar:g}")
         for category in sorted(entry["other"]):
             failures.append(f"{name}: marker of {category}")
@@ -487,15 +525,39 @@ def main():
 
     # report markers inside the slices and the SRAMs
     say()
-    say("Markers inside a slice outline on top nets that cross into it: "
-        f"{sum(entry['markers_inside'] for entry in top_nets.values())} "
-        f"on {sum(1 for entry in top_nets.values() if entry['inside'])} nets")
+    if at_top:
+        say("Markers inside a slice outline on top nets that cross into it: "
+            f"{sum(entry['markers_inside'] for entry in top_nets.values())} "
+            f"on {sum(1 for entry in top_nets.values() if entry['inside'])} nets")
     for where, title, unit in (("slice", "on the slice's own nets (each stands for all four slices)", "nets"),
                                ("macro", "in the SRAMs' own layouts", "SRAMs")):
+        if where == "slice" and not at_top:
+            continue
         members = {name: entry for name, entry in per_net.items() if entry["where"] == where}
         rated = [(entry["metal"], name) for name, entry in members.items()]
         say(f"Markers {title}: {sum(entry['markers'] for entry in members.values())}"
             + (f" on {len(members)} {unit}, worst {max(rated)[0]:.1f} on {max(rated)[1]}" if rated else ""))
+
+    # write the gates over the bars
+    # Only this level's own gates can take a diode here; those in a slice's or an SRAM's own layout are
+    # listed with the block that must fix them.
+    if arguments.gates:
+        over = sorted((instance, pin, entry) for (instance, pin), entry in per_gate.items()
+                      if entry["metal"] > arguments.bar or entry["via"] > arguments.via_bar)
+        fixable = [item for item in over if item[2]["fixable"]]
+        say()
+        say(f"Gates over the bars: {len(over)}, {len(fixable)} of them on this level's own cells")
+        say(f"{'gate':<56} {'pin':<6} {'net':<36} {'metal':>7} {'reached on':<10} {'via':>6}  diode")
+        for instance, pin, entry in over:
+            say(f"{instance:<56} {pin:<6} {entry['net']:<36} {entry['metal']:>7.1f} {entry['layer'] or '-':<10} "
+                f"{entry['via']:>6.1f}  {'here' if entry['fixable'] else 'in its block'}", quiet=len(over) > 40)
+        macro_markers = sum(entry["markers"] for entry in per_net.values() if entry["where"] == "macro")
+        if macro_markers:
+            say(f"Markers in the SRAMs' own layouts ({macro_markers}) have no gate that a diode can reach")
+        with open(arguments.gates, "w") as handle:
+            for instance, pin, entry in fixable:
+                handle.write(f"{instance} {pin} {entry['net']} {entry['metal']:.1f} {entry['via']:.1f}\n")
+        say(f"antenna: {len(fixable)} gates written to {arguments.gates}")
 
     for marker, point, found in unmapped[:20]:
         failures.append(f"marker of {marker['category']} at ({point.x:.3f}, {point.y:.3f}) in {marker['cell']} "
@@ -504,7 +566,8 @@ def main():
         failures.append(f"{len(unmapped) - 20} more markers map to no net")
 
     say()
-    return finish(failures)
+    return finish(failures, f"antenna: PASS, no {noun} over the bars" if not arguments.gates
+                  else "antenna: PASS, every marker mapped to its gate")
 
 
 if __name__ == "__main__":

@@ -181,94 +181,83 @@ netlist-bist-bad:
 	grep -m1 "ERROR: .*MBIST .*status" $(NETLIST_BIST_BAD)/tied.log
 	@echo "netlist-bist rejected a planted memory fault and a tied fail flag, as it must"
 
-# Strict antenna rules on the routed top
+# Strict antenna rules on the routed slice and top
 
-.PHONY: antenna-strict-top antenna-strict-top-bad antenna-ratios-top
+.PHONY: antenna-strict-top antenna-strict-top-bad antenna-ratios-top antenna-strict-slice antenna-strict-slice-bad \
+  antenna-ratios-slice antenna-eco-bad
 
-ANTENNA_OUT := build/antenna_top
-ANTENNA_GDS ?= build/flow/pid_top/final/pid_top.gds
-ANTENNA_DEF ?= build/flow/pid_top/final/pid_top.def
-ANTENNA_SLICE_DEF ?= build/flow/pid_slice/final/pid_slice.def
-ANTENNA_SLICE_LEF ?= build/flow/pid_slice/views/pid_slice.lef
-ANTENNA_REPORT = $(ANTENNA_OUT)/$(notdir $(basename $(ANTENNA_GDS))).lyrdb
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DECK := $(ANTENNA_OUT)/antenna_strict.drc
 ANTENNA_THREADS := 2
 # Ant.b and Ant.d of the kit are 200 and 20. A metal ratio up to 220 may stand on this deck; vias get no allowance.
 ANTENNA_BAR ?= 220
 ANTENNA_VIA_BAR ?= 20
-ANTENNA_VIEWS = --def $(ANTENNA_DEF) --slice-def $(ANTENNA_SLICE_DEF) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) --lef $(ANTENNA_SLICE_LEF) \
-  --cell-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
-  $(foreach macro,$(MACROS),--macro-gds $(KIT)/sg13g2_sram/gds/$(macro).gds)
+# The layouts keep 10% under the kit's limits. The ratio runs hold every net to it, and the layout's
+# diode stage runs the deck at it.
+ANTENNA_MARGIN_BAR := 180
+ANTENNA_MARGIN_VIA_BAR := 18
+# A marker names only a net over the deck's limits, so the ratio runs lower them to read each class's worst.
+ANTENNA_RATIO_LIMIT := 50
+ANTENNA_RATIO_VIA_LIMIT := 5
 
-# strict antenna rules of the kit on a routed top GDS, then the worst ratio of each net class
+# Write the strict deck from the kit's deck into $(1).
 # The deck counts a layer's area only while no diffusion is joined to the net up to that layer, so a
-# driver that only a higher metal joins no longer hides the lower metals. It is built from the kit's
-# deck at run time. Its run of 20 minutes or more is reused while the GDS and the deck are unchanged.
-antenna-strict-top:
-	mkdir -p $(ANTENNA_OUT)
+# driver that only a higher metal joins no longer hides the lower metals.
+define antenna_deck
+	mkdir -p $(dir $(1))
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_DECK)
-	test $$(diff $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_DECK) | grep -c '^>') -eq 4
-	grep -q "put('has_diode', 0)" $(ANTENNA_DECK)
-	test -f $(ANTENNA_GDS)
-	inputs="$$(sha256sum < $(ANTENNA_GDS) | cut -c1-64) $$(sha256sum < $(ANTENNA_DECK) | cut -c1-64)"; \
-	if [ -f $(ANTENNA_REPORT) ] && [ "$$(cat $(ANTENNA_REPORT).inputs 2>/dev/null)" = "$$inputs" ]; then \
-	  echo "antenna: $(ANTENNA_REPORT) is of this GDS and deck, not run again"; \
-	else \
-	  rm -f $(ANTENNA_REPORT) $(ANTENNA_REPORT).inputs; \
-	  echo "antenna: strict deck on $(ANTENNA_GDS) (sha256 $${inputs% *})"; \
-	  start=$$(date +%s); \
-	  klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=pid_top \
-	    -rd report=$(abspath $(ANTENNA_REPORT)) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_REPORT:.lyrdb=.log) 2>&1 \
-	    || { tail -20 $(ANTENNA_REPORT:.lyrdb=.log); exit 1; }; \
-	  echo "antenna: klayout took $$(( $$(date +%s) - start )) s" | tee -a $(ANTENNA_REPORT:.lyrdb=.log); \
-	  echo "$$inputs" > $(ANTENNA_REPORT).inputs; \
-	fi
-	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_REPORT) $(ANTENNA_VIEWS) \
-	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_REPORT:.lyrdb=.txt)
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $(1)
+	test $$(diff $(ANTENNA_KIT_DECKS)/antenna.drc $(1) | grep -c '^>') -eq 4
+	grep -q "put('has_diode', 0)" $(1)
+endef
 
-# the worst strict antenna ratio of each net class over 50 (metal) and 5 (via)
-# A marker names only a net over the deck's limits, so the deck runs again with the kit's Ant.b and
-# Ant.d lowered in a run-time copy of its rule values, and the summary lists the worst of each class.
-ANTENNA_RATIOS_OUT := $(ANTENNA_OUT)/ratios
-ANTENNA_RATIOS_REPORT := $(ANTENNA_RATIOS_OUT)/pid_top.lyrdb
-
-antenna-ratios-top: antenna-strict-top
-	mkdir -p $(ANTENNA_RATIOS_OUT)
+# Write the kit's rule values into $(3) with Ant.b and Ant.d lowered to $(1) and $(2).
+define antenna_rules
+	mkdir -p $(dir $(3))
 	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); values = rules["drc_rules"]; \
 	  assert values["Ant_b"] == 200.0 and values["Ant_d"] == 20.0, "unexpected Ant_b or Ant_d"; \
-	  values["Ant_b"] = 50.0; values["Ant_d"] = 5.0; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
-	  $(ANTENNA_KIT_DECKS)/sg13g2_tech_default.json $(ANTENNA_RATIOS_OUT)/rules_50.json
-	start=$$(date +%s); \
-	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=pid_top \
-	  -rd drc_json_default=$(abspath $(ANTENNA_RATIOS_OUT))/rules_50.json \
-	  -rd report=$(abspath $(ANTENNA_RATIOS_REPORT)) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_RATIOS_OUT)/pid_top.log 2>&1 \
-	  || { tail -20 $(ANTENNA_RATIOS_OUT)/pid_top.log; exit 1; }; \
-	echo "antenna: klayout at 50 and 5 took $$(( $$(date +%s) - start )) s"
-	grep -q "Loaded default DRC rules values from $(abspath $(ANTENNA_RATIOS_OUT))/rules_50.json" $(ANTENNA_RATIOS_OUT)/pid_top.log
-	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_RATIOS_REPORT) $(ANTENNA_VIEWS) \
-	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_RATIOS_OUT)/pid_top.txt
+	  values["Ant_b"] = float(sys.argv[3]); values["Ant_d"] = float(sys.argv[4]); \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $(ANTENNA_KIT_DECKS)/sg13g2_tech_default.json $(3) $(1) $(2)
+endef
 
-# The summary must fail on a marker of 250 placed on the gate of the first sg13g2_inv_1 that stands
-# upright, on a marker at a corner of the die outside the core, on a cut report and on a missing one.
-# It reads the report of antenna-strict-top.
-ANTENNA_BAD := $(ANTENNA_OUT)/bad
-antenna-strict-top-bad:
-	test -f $(ANTENNA_REPORT) || { echo "no $(ANTENNA_REPORT): run antenna-strict-top first"; exit 1; }
-	rm -rf $(ANTENNA_BAD)
-	mkdir -p $(ANTENNA_BAD)
+# Run deck $(1) on GDS $(2) with top cell $(3) into report $(4), with the rule values of $(5) if given.
+# A run of the top takes 10 to 20 minutes, so it is reused while the GDS, deck and rule values are unchanged.
+define antenna_run
+	test -f $(2)
+	inputs="$$(sha256sum < $(2) | cut -c1-64) $$(sha256sum < $(1) | cut -c1-64)$(if $(5), $$(sha256sum < $(5) | cut -c1-64))"; \
+	if [ -f $(4) ] && [ "$$(cat $(4).inputs 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "antenna: $(4) is of this GDS, deck and rule values, not run again"; \
+	else \
+	  rm -f $(4) $(4).inputs; \
+	  echo "antenna: strict deck on $(2) (sha256 $${inputs%% *})"; \
+	  start=$$(date +%s); \
+	  klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) $(if $(5),-rd drc_json_default=$(abspath $(5))) \
+	    -rd report=$(abspath $(4)) -rd threads=$(ANTENNA_THREADS) > $(4:.lyrdb=.log) 2>&1 \
+	    || { tail -20 $(4:.lyrdb=.log); exit 1; }; \
+	  echo "antenna: klayout took $$(( $$(date +%s) - start )) s" | tee -a $(4:.lyrdb=.log); \
+	  echo "$$inputs" > $(4).inputs; \
+	fi
+	$(if $(5),grep -q "Loaded default DRC rules values from $(abspath $(5))" $(4:.lyrdb=.log))
+endef
+
+# Plant bad inputs beside report $(1) of top cell $(2) in folder $(3), and run the summary on each with
+# views $(4), which must fail: a marker of 250 on the gate of the first sg13g2_inv_1 that stands upright
+# in DEF $(5), a marker at a corner of the die outside the core, a cut report and a missing one.
+define antenna_bad
+	test -f $(1) || { echo "no $(1): run the strict antenna target first"; exit 1; }
+	rm -rf $(3)
+	mkdir -p $(3)
 	awk '$$3 == "sg13g2_inv_1" && $$5 == "PLACED" && $$10 == "N" { \
 	  x = $$7 / 1000 + 0.65; y = $$8 / 1000 + 0.59; \
-	  printf "%.3f %.3f %.3f %.3f 250\n", x, y, x + 0.13, y + 0.74; exit }' $(ANTENNA_DEF) > $(ANTENNA_BAD)/over.box
-	echo "1.000 1.000 1.130 1.740 150" > $(ANTENNA_BAD)/unmapped.box
+	  printf "%.3f %.3f %.3f %.3f 250\n", x, y, x + 0.13, y + 0.74; exit }' $(5) > $(3)/over.box
+	test -s $(3)/over.box
+	echo "1.000 1.000 1.130 1.740 150" > $(3)/unmapped.box
 	set -e; for case in over unmapped; do \
-	  read x1 y1 x2 y2 ratio < $(ANTENNA_BAD)/$$case.box; \
-	  awk -v item="  <item>\n   <tags/>\n   <category>'Ant.b_Metal3'</category>\n   <cell>pid_top</cell>\n   <visited>false</visited>\n   <multiplicity>1</multiplicity>\n   <values>\n    <value>polygon: ($$x1,$$y1;$$x1,$$y2;$$x2,$$y2;$$x2,$$y1)</value>\n    <value>[#sum_m1_m3] float: $$ratio</value>\n   </values>\n  </item>" \
-	    '/^ <\/items>/ { print item; done = 1 } { print } END { exit !done }' $(ANTENNA_REPORT) > $(ANTENNA_BAD)/$$case.lyrdb; \
+	  read x1 y1 x2 y2 ratio < $(3)/$$case.box; \
+	  awk -v item="  <item>\n   <tags/>\n   <category>'Ant.b_Metal3'</category>\n   <cell>$(2)</cell>\n   <visited>false</visited>\n   <multiplicity>1</multiplicity>\n   <values>\n    <value>polygon: ($$x1,$$y1;$$x1,$$y2;$$x2,$$y2;$$x2,$$y1)</value>\n    <value>[#sum_m1_m3] float: $$ratio</value>\n   </values>\n  </item>" \
+	    '/^ <\/items>/ { print item; done = 1 } { print } END { exit !done }' $(1) > $(3)/$$case.lyrdb; \
 	done
-	head -c 3000 $(ANTENNA_REPORT) > $(ANTENNA_BAD)/cut.lyrdb
+	head -c 3000 $(1) > $(3)/cut.lyrdb
 	set -e; for case in over unmapped cut missing; do \
 	  case $$case in \
 	    over) expected="metal ratio 250.0 over the bar of $(ANTENNA_BAR)" ;; \
@@ -276,13 +265,112 @@ antenna-strict-top-bad:
 	    cut) expected="is unreadable" ;; \
 	    missing) expected="is missing" ;; \
 	  esac; \
-	  if python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_BAD)/$$case.lyrdb $(ANTENNA_VIEWS) \
-	      --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) > $(ANTENNA_BAD)/$$case.log 2>&1; then \
-	    cat $(ANTENNA_BAD)/$$case.log; echo "antenna-strict-top passed the $$case case"; exit 1; \
+	  if python3 scripts/antenna_summary.py --lyrdb $(3)/$$case.lyrdb $(4) \
+	      --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) > $(3)/$$case.log 2>&1; then \
+	    cat $(3)/$$case.log; echo "the antenna summary passed the $$case case of $(2)"; exit 1; \
 	  fi; \
-	  grep -m1 "^FAIL: .*$$expected" $(ANTENNA_BAD)/$$case.log; \
+	  grep -m1 "^FAIL: .*$$expected" $(3)/$$case.log; \
 	done
+endef
+
+# top
+ANTENNA_OUT := build/antenna_top
+ANTENNA_GDS ?= build/flow/pid_top/final/pid_top.gds
+ANTENNA_DEF ?= build/flow/pid_top/final/pid_top.def
+ANTENNA_SLICE_DEF ?= build/flow/pid_slice/final/pid_slice.def
+ANTENNA_SLICE_LEF ?= build/flow/pid_slice/views/pid_slice.lef
+ANTENNA_REPORT = $(ANTENNA_OUT)/$(notdir $(basename $(ANTENNA_GDS))).lyrdb
+ANTENNA_DECK := $(ANTENNA_OUT)/antenna_strict.drc
+ANTENNA_CELL_VIEWS = --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  --cell-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+ANTENNA_TOP_CELLS = --slice-def $(ANTENNA_SLICE_DEF) $(ANTENNA_CELL_VIEWS) \
+  $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) --lef $(ANTENNA_SLICE_LEF) \
+  $(foreach macro,$(MACROS),--macro-gds $(KIT)/sg13g2_sram/gds/$(macro).gds)
+ANTENNA_VIEWS = --def $(ANTENNA_DEF) $(ANTENNA_TOP_CELLS)
+
+# strict antenna rules of the kit on a routed top GDS, then the worst ratio of each net class
+antenna-strict-top:
+	$(call antenna_deck,$(ANTENNA_DECK))
+	$(call antenna_run,$(ANTENNA_DECK),$(ANTENNA_GDS),pid_top,$(ANTENNA_REPORT))
+	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_REPORT) $(ANTENNA_VIEWS) \
+	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_REPORT:.lyrdb=.txt)
+
+# the worst strict antenna ratio of each net class over 50 (metal) and 5 (via), each at most 180 and 18
+ANTENNA_RATIOS_OUT := $(ANTENNA_OUT)/ratios
+ANTENNA_RATIOS_REPORT := $(ANTENNA_RATIOS_OUT)/pid_top.lyrdb
+
+antenna-ratios-top: antenna-strict-top
+	$(call antenna_rules,$(ANTENNA_RATIO_LIMIT),$(ANTENNA_RATIO_VIA_LIMIT),$(ANTENNA_RATIOS_OUT)/rules_50.json)
+	$(call antenna_run,$(ANTENNA_DECK),$(ANTENNA_GDS),pid_top,$(ANTENNA_RATIOS_REPORT),$(ANTENNA_RATIOS_OUT)/rules_50.json)
+	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_RATIOS_REPORT) $(ANTENNA_VIEWS) \
+	  --bar $(ANTENNA_MARGIN_BAR) --via-bar $(ANTENNA_MARGIN_VIA_BAR) --report $(ANTENNA_RATIOS_OUT)/pid_top.txt
+
+# It reads the report of antenna-strict-top.
+ANTENNA_BAD := $(ANTENNA_OUT)/bad
+antenna-strict-top-bad:
+	$(call antenna_bad,$(ANTENNA_REPORT),pid_top,$(ANTENNA_BAD),$(ANTENNA_VIEWS),$(ANTENNA_DEF))
 	@echo "antenna-strict-top rejected a ratio over the bar, an unmapped marker, a cut report and a missing one, as it must"
+
+# slice alone
+ANTENNA_SLICE_OUT := build/antenna_slice
+ANTENNA_SLICE_GDS ?= build/flow/pid_slice/final/pid_slice.gds
+ANTENNA_SLICE_REPORT = $(ANTENNA_SLICE_OUT)/$(notdir $(basename $(ANTENNA_SLICE_GDS))).lyrdb
+ANTENNA_SLICE_DECK := $(ANTENNA_SLICE_OUT)/antenna_strict.drc
+ANTENNA_SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+ANTENNA_SLICE_CELLS = $(ANTENNA_CELL_VIEWS) \
+  $(foreach macro,$(ANTENNA_SLICE_MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef --macro-gds $(KIT)/sg13g2_sram/gds/$(macro).gds)
+ANTENNA_SLICE_VIEWS = --def $(ANTENNA_SLICE_DEF) $(ANTENNA_SLICE_CELLS)
+
+# strict antenna rules of the kit on the routed slice's GDS
+antenna-strict-slice:
+	$(call antenna_deck,$(ANTENNA_SLICE_DECK))
+	$(call antenna_run,$(ANTENNA_SLICE_DECK),$(ANTENNA_SLICE_GDS),pid_slice,$(ANTENNA_SLICE_REPORT))
+	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_SLICE_REPORT) $(ANTENNA_SLICE_VIEWS) \
+	  --bar $(ANTENNA_BAR) --via-bar $(ANTENNA_VIA_BAR) --report $(ANTENNA_SLICE_REPORT:.lyrdb=.txt)
+
+# the worst strict antenna ratio of each net class of the slice, each at most 180 and 18
+ANTENNA_SLICE_RATIOS_OUT := $(ANTENNA_SLICE_OUT)/ratios
+ANTENNA_SLICE_RATIOS_REPORT := $(ANTENNA_SLICE_RATIOS_OUT)/pid_slice.lyrdb
+
+antenna-ratios-slice: antenna-strict-slice
+	$(call antenna_rules,$(ANTENNA_RATIO_LIMIT),$(ANTENNA_RATIO_VIA_LIMIT),$(ANTENNA_SLICE_RATIOS_OUT)/rules_50.json)
+	$(call antenna_run,$(ANTENNA_SLICE_DECK),$(ANTENNA_SLICE_GDS),pid_slice,$(ANTENNA_SLICE_RATIOS_REPORT),$(ANTENNA_SLICE_RATIOS_OUT)/rules_50.json)
+	python3 scripts/antenna_summary.py --lyrdb $(ANTENNA_SLICE_RATIOS_REPORT) $(ANTENNA_SLICE_VIEWS) \
+	  --bar $(ANTENNA_MARGIN_BAR) --via-bar $(ANTENNA_MARGIN_VIA_BAR) --report $(ANTENNA_SLICE_RATIOS_OUT)/pid_slice.txt
+
+# It reads the report of antenna-strict-slice.
+ANTENNA_SLICE_BAD := $(ANTENNA_SLICE_OUT)/bad
+antenna-strict-slice-bad:
+	$(call antenna_bad,$(ANTENNA_SLICE_REPORT),pid_slice,$(ANTENNA_SLICE_BAD),$(ANTENNA_SLICE_VIEWS),$(ANTENNA_SLICE_DEF))
+	@echo "antenna-strict-slice rejected a ratio over the bar, an unmapped marker, a cut report and a missing one, as it must"
+
+# The slice's diode stage must stop on a gate list that names no instance, a net other than the gate's, a
+# line it cannot read and a missing list. It reads the route and diode stages of the slice.
+ANTENNA_ECO_BAD := $(CHECKS_OUT)/antenna_eco_bad
+antenna-eco-bad:
+	test -f build/flow/pid_slice/eco/gates.txt || { echo "no diode stage of the slice: run make eco LEVEL=pid_slice first"; exit 1; }
+	rm -rf $(ANTENNA_ECO_BAD)
+	mkdir -p $(ANTENNA_ECO_BAD)
+	read name pin net metal via < build/flow/pid_slice/eco/gates.txt; \
+	echo "no_such_cell $$pin $$net $$metal $$via" > $(ANTENNA_ECO_BAD)/instance.txt; \
+	echo "$$name $$pin no_such_net $$metal $$via" > $(ANTENNA_ECO_BAD)/net.txt; \
+	echo "$$name $$pin $$net" > $(ANTENNA_ECO_BAD)/line.txt
+	set -e; for case in instance net line missing; do \
+	  case $$case in \
+	    instance) expected="no instance no_such_cell" ;; \
+	    net) expected="the strict run gave no_such_net" ;; \
+	    line) expected="cannot read the line" ;; \
+	    missing) expected="couldn't open" ;; \
+	  esac; \
+	  if ECO_ODB=build/flow/pid_slice/route/pid_slice.odb ECO_GATES=$(ANTENNA_ECO_BAD)/$$case.txt \
+	      ECO_OUT_ODB=$(ANTENNA_ECO_BAD)/$$case.odb ECO_DRC=$(ANTENNA_ECO_BAD)/$$case.drc.rpt $(ECO_SETTINGS_pid_slice) \
+	      $(ECO_PNR_RUN) flow/scripts/antenna_eco.tcl > $(ANTENNA_ECO_BAD)/$$case.log 2>&1; then \
+	    cat $(ANTENNA_ECO_BAD)/$$case.log; echo "the diode stage passed the $$case case"; exit 1; \
+	  fi; \
+	  test ! -f $(ANTENNA_ECO_BAD)/$$case.odb; \
+	  grep -m1 "$$expected" $(ANTENNA_ECO_BAD)/$$case.log; \
+	done
+	@echo "the diode stage rejected a missing instance, a wrong net, a cut line and a missing list, as it must"
 
 # Synthesized size by unit
 
