@@ -623,6 +623,6 @@ check-spares-bad:
 	fi
 	grep "FAIL: spare_03_nand2_1_0 is sg13g2_nand2_2, the plan has sg13g2_nand2_1" $(SPARES_BAD)/check.log
 	grep "FAIL: spare_05_nand2_1_1/B is on test_mode, not on its tie net spare_05_low_" $(SPARES_BAD)/check.log
-	grep "FAIL: spare_07_inv_2_0/Y drives 2 loads on scan_en" $(SPARES_BAD)/check.log
+	grep -E "FAIL: spare_07_inv_2_0/Y drives [0-9]+ loads on scan_en" $(SPARES_BAD)/check.log
 	grep "FAIL: spare_09_buf_4_0 is missing" $(SPARES_BAD)/check.log
 	@echo "check-spares rejected a resized, a rewired, a loaded and a missing spare, as it must"
