@@ -291,9 +291,11 @@ signoff:
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
-	  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top
+	  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top \
+	  antenna-ratios-slice antenna-ratios-top
 	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
-	  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad
+	  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
+	  antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad
 
 # DRC of the routed top with the kit's extra rules, which the whole run leaves out (21 minutes in run t39)
 drc-extra-top:

@@ -348,3 +348,81 @@ with a pin plan, against the requirements and the released design.
        share.
      - the top's static drop report at the peak workload and at 1.25 times
        it (``make ir-report``, release run)
+
+Release 1.2 cases
+-----------------
+
+Cases found in reading the plan for release 1.2, spare cells,
+metal-programmable IDCODE fields and the antenna margin, against the
+requirements, the released design and its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The floorplan step's tie fanout repair replaces every tie cell that
+       is not dont_touch by new ones at its loads, so the IDCODE's 15 driving
+       tie cells would be deleted and their opposite cells left without a
+       net, wherever placement drops them. IDCODE still reads 0x15049001 and
+       every check passes, but no bit can be flipped by a local metal edit.
+     - high
+     - The unit's tie cells, the added opposite cells and the bit nets are
+       made dont_touch in the floorplan step before the repair
+       (``flow/pid_top/idcode_ties.tcl``); the pairs are placed abutting and
+       locked after the row cut (``flow/pid_top/idcode_place.tcl``).
+     - the read-back of the final database (``make check-idcode``), seen
+       failing on a pair pulled apart, a value that the ties do not give and
+       a missing database (``check-idcode-bad``), release run
+   * - E2
+     - The slice's floorplan check counts every ``sdf*`` instance and fails
+       unless the traced chains hold them all, so the spare flops, on no chain
+       by design, would fail it in CI.
+     - high
+     - The spares carry the prefix ``spare_``; the check leaves them out of
+       the chain count and fails on a spare on a chain, a missing one or one
+       that the plan does not list.
+     - ``make check-floorplan`` in CI, seen failing on a spare flop stitched
+       into a chain and on a missing spare (``check-floorplan-bad``)
+   * - E3
+     - The strict antenna run of release 1.1 read 199.4, 195.8, 190.6 and
+       195.9 in its classes although both levels repair with a 30% margin,
+       because the router's repair takes a driver joined above Metal4 as
+       protection and sees no antenna area through the slice's abstract.
+     - high
+     - A diode beside every gate of a north input and every driver of a
+       north or result output of the slice before global routing, and a
+       diode stage at both levels that puts a diode at every gate that the
+       strict deck marks at 180 and 18, then routes those nets again; two
+       spare diodes in every spare cluster.
+     - the strict runs and their ratios per class at both levels
+       (``make antenna-ratios-slice``, ``make antenna-ratios-top``,
+       ``runs/antenna_margin.rst``)
+   * - E4
+     - A dont_touch flop stops the tree builder (ODB-0370), so keeping
+       every spare dont_touch would stop both levels at the tree stage.
+     - high
+     - Dont_touch on the combinational spares, the tie cells and the spare
+       tie nets only; the flops are left free, with their inputs on tie nets
+       and their outputs open, so that no path leads repair to them.
+     - the read-back of each level's final layout (``make check-spares``,
+       ``make check-spares-top``), which fails on a missing, resized or
+       connected spare, seen failing on four planted faults
+       (``check-spares-bad``)
+   * - E5
+     - The fill script stopped on any input that held fill on a layer it
+       knows, so a second step or a later metal-only redraw would stop it,
+       and sign-off's frozen check compares databases, which hold no fill.
+     - medium
+     - The script refuses only existing fill on the layers that it is asked
+       to draw, with Activ and GatPoly in one step; a later metal-only change
+       redraws the metal fill alone and compares the base layers and their
+       fill in the GDS with this release's.
+     - ``make fill-steps`` on the slice in ``make signoff`` (front end then
+       metal equals one run, a second front-end run refused) and on the top's
+       release GDS, with its bad inputs (``fill-steps-bad``)

@@ -17,6 +17,12 @@ each table names the run that gave its figures. Release 1.1 keeps release
 order, the north taps' y and every layout figure changed. ``make handoff`` builds the files
 that this page names (section Hand-off).
 
+Release 1.2 adds spare cells, metal-programmable IDCODE bits and antenna
+diodes (sections Metal-only changes and Metal-programmable IDCODE fields). Its
+layouts are signed off in the working build only (runs ``r25`` and ``t40``,
+:doc:`Release 1.2 layouts <../runs/base_1_2>`), so the other tables of this
+page keep release 1.1's figures until its release run is made.
+
 Placing the block
 -----------------
 
@@ -1054,6 +1060,32 @@ It writes this list, with the place of each pair, to
 ``rtl/pid_idcode_fields.sv`` to match, so that the RTL and the check agree
 with the layout.
 
+Metal-only changes
+------------------
+
+From release 1.2 on, a fix found after the base masks are made can be done in
+Metal1 to TopMetal2, their vias and the metal fill alone. Keep everything else
+as this release has it: NWell, Activ, GatPoly, the implants, Cont, the Activ
+and GatPoly fill, and every placed cell, fill cells, taps, diodes and spares
+included. Sign-off's frozen check holds the base cells, pins and outline of the
+database to this release, but the databases hold no fill, so also compare the
+base layers with their fill in the new GDS against this release's GDS.
+
+Both levels carry clusters of spare cells for such a fix
+(:doc:`Specification <specification>`, section Metal-only changes). Their
+places are in ``LEVEL_spares.txt`` of the hand-off. To use one, take its input
+off the cluster's tie net and route it to the new logic, and route its output
+to its loads. The combinational spares, the tie cells and the tie nets are
+dont_touch, so the edit lifts dont_touch from the cells and nets that it
+changes. The spare flop's clock and reset are on tie nets, so a flop taken into
+use needs its clock from the nearest leaf of the tree and its reset from the
+unit's reset. Each cluster also holds two unconnected antenna diodes for nets
+that the fix routes anew.
+
+Redraw only the metal fill, on a GDS that keeps this release's front-end fill
+(``scripts/fill.py --step metal``). The fill script refuses a second front-end
+step.
+
 Hand-off
 --------
 
@@ -1094,6 +1126,13 @@ Hand-off
        gates, with its width, its rule and its spacing
    * - ``pid_top_tap_access.txt``
      - the free corridor from each supply tap to the die edge
+   * - ``LEVEL_spares.txt``
+     - the spare cells read back from the final layout: instance, cell and
+       the x and y of its lower-left corner in um (section Metal-only changes)
+   * - ``pid_top_idcode_bits.txt``
+     - the IDCODE's 15 programmable bits read back from the final layout:
+       value, driving tie cell, the abutting cell of the other value and the
+       edit that flips the bit
    * - ``contents.txt``
      - the list of the files with their checksums
 

@@ -478,19 +478,21 @@ every logic cell is within about 150 um (Manhattan) of one. A cluster holds:
    * - ``sg13g2_antennanp``
      - 2
      - a diode for a rerouted net, which a metal-only change cannot add
-   * - ``sg13g2_tielo``
-     - 4
-     - the spares' inputs, at most eight a tie cell
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - the spares' inputs, at most eight a tie cell, and a constant of each
+       value for a later change
 
 The mix is sized for the usual late fix: a missed condition, a wrong polarity
 or a status bit that must be held, which comes to about 20 gates and 4
 registers in one unit. A unit of about 300 um across has about four clusters
 within reach, so 44 gates and 4 registers, of which about half map onto a given
-fix. A cluster takes about 190 um2 of cells.
+fix. A cluster takes 225 um2 of cells, 190 um2 of them in the gates and the
+flop.
 
-Every spare input is tied to a tie cell of its cluster, never to a rail, every
-output is open, and the flop's clock and reset are on its tie net, so the flop
-is held in reset and is on no scan chain or clock tree.
+Every spare input is tied to a tie cell of its cluster, never to a rail, and
+every output is open. The flop's reset is held at 1 and all its other inputs,
+the clock among them, at 0, so it is on no scan chain or clock tree.
 
 The IDCODE's version (bits 31:28) and manufacturer (bits 11:1) are set by
 ``pid_idcode_fields``, one tie cell a bit with a tie cell of the other value

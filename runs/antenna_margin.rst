@@ -122,6 +122,60 @@ bound on the displacement: it moved none of them nearer. A fix needs room for a
 diode in the skid regions, or diodes placed at the slice outputs' sinks after
 hold repair.
 
+The fix that followed
+--------------------
+
+The slice now also places a diode beside the driver of each of its 56 result
+outputs before global routing, so that the top's nets from ``res_*`` are
+joined to a diode inside the slice below the top's own wires, whatever room
+the skid regions leave. The working build's layouts of release 1.2 (runs
+``r25`` and ``t40``, :doc:`base_1_2`) carry that change, the spare cells and
+the IDCODE pairs. The top's diode stage still found five class (b) nets at
+195.8 before its diodes, from the routed database before the stage; on the
+final GDS no net of any class is over the bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Release 1.1
+     - Release 1.2 (``r25``, ``t40``)
+   * - slice (a), nets from its inputs
+     - 196.5
+     - 172.4 (``iq_data[28]``)
+   * - slice (b), nets to its outputs
+     - under 50
+     - under 50
+   * - slice (c), its own nets
+     - 195.9
+     - 176.1 (``u_velocity.line_out[0]``)
+   * - slice (d), clock nets
+     - 108.7
+     - 104.0 (``clk_trunk5146``)
+   * - top (a), nets into slice inputs
+     - 190.6
+     - 84.7 (``net8125``)
+   * - top (b), nets driven by slice outputs
+     - 195.8
+     - 133.8 (``_00443_``)
+   * - top (c), top-only nets
+     - 199.4
+     - 179.3 (``net2766``)
+   * - top (d), clock nets
+     - 149.6
+     - 167.1 (``clknet_leaf_51_clk``)
+   * - slice's own nets, in the top's run
+     - 195.9
+     - 176.1
+   * - SRAMs' own layouts
+     - 122.0
+     - 122.0
+
+No net reached a via ratio of 5. Both runs at the kit's limits gave no marker,
+and ``make antenna-ratios-slice`` and ``make antenna-ratios-top`` passed. The
+top's strict runs took 795 s at the limits and 816 s at 50 and 5. The worst
+top-only net is within 0.4% of the bar of 180.
+
 Stage times, timing and routing
 -------------------------------
 
@@ -177,9 +231,12 @@ route stage read +0.712. It was not traced further.
 Determinism
 -----------
 
-The top's diode stage was run a second time from the same routed database and
-gate list, with the final script and the top's thinning of the fill cells. The
-DEF came out byte-equal to the stage's own.
+The slice was built a second time from its cts stage with the final scripts.
+The DEFs of its route, diode and final stages and its list of marked gates came
+out byte-equal to those of the first build. The top's diode script was run a
+second time on the same routed database and gate list, followed by the top's
+thinning of the fill cells, and its DEF came out byte-equal to the stage's own.
+Both builds ran every stage at three threads.
 
 Failing inputs
 --------------
@@ -196,10 +253,10 @@ database:
    FAIL: marker of Ant.b_Metal3 at (1.065, 1.370) in pid_slice maps to no net (no instance)
    FAIL: build/antenna_slice/bad/cut.lyrdb is unreadable: unclosed token: line 83, column 24
    FAIL: build/antenna_slice/bad/missing.lyrdb is missing
-   Error: antenna_eco.tcl, 35 antenna eco: no instance no_such_cell
-   Error: antenna_eco.tcl, 35 antenna eco: _15842_/C is on net3731, the strict run gave no_such_net
-   Error: antenna_eco.tcl, 35 antenna eco: cannot read the line '_15842_ C net3731' of build/checks/antenna_eco_bad/line.txt
-   Error: antenna_eco.tcl, 17 couldn't open "build/checks/antenna_eco_bad/missing.txt": no such file or directory
+   antenna eco: no instance no_such_cell
+   antenna eco: _15842_/C is on net3731, the strict run gave no_such_net
+   antenna eco: cannot read the line '_15842_ C net3731' of build/checks/antenna_eco_bad/line.txt
+   couldn't open "build/checks/antenna_eco_bad/missing.txt": no such file or directory
 
 The slice's first diode stage also stopped on a bad input of its own. Its GDS
 was streamed with a technology file that had been written for another build

@@ -460,3 +460,53 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`release_1_1`
+   * - r24
+     - ``pid_slice``
+     - release 1.1's slice (``r23`` layout) alone with the density rules, ``--only drc``: only TM1.c and TM2.c fail
+     - -
+     - -
+     - -
+     - -
+     - 2 (TM1.c, TM2.c)
+     - -
+     - :doc:`base_1_2`
+   * - r25
+     - ``pid_slice``
+     - release 1.2 working build: 52 spare clusters, 152 diodes at the north pins and result outputs, diode stage (11 diodes); whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.941
+     - 0
+     - +0.115
+     - -
+     - 0
+     - 369,377
+     - :doc:`base_1_2`
+   * - r26
+     - ``pid_slice``
+     - the ``r25`` slice alone with the density rules, ``--only drc``: only TM1.c and TM2.c fail
+     - -
+     - -
+     - -
+     - -
+     - 2 (TM1.c, TM2.c)
+     - -
+     - :doc:`base_1_2`
+   * - t40
+     - ``pid_top``
+     - release 1.2 working build: 67 spare clusters, 15 IDCODE pairs, diode stage (32 diodes), on the ``r25`` views; whole sign-off with ``--record``: SIGNOFF PASS; own checks and their bad inputs pass
+     - +0.766
+     - 0
+     - +0.102
+     - -
+     - 0
+     - 224,365
+     - :doc:`base_1_2`
+   * - t41
+     - ``pid_top``
+     - ``t40`` with no extra hold uncertainty at the slices' and buffers' clock pins in the hold repair, routed, flow timing: fast hold -0.029 ns at the slices' inputs
+     - -
+     - -
+     - -0.029
+     - -
+     - 0
+     - -
+     - :doc:`base_1_2`

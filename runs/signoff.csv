@@ -1,33 +1,33 @@
 name,figure,value
 pid_slice,bench_cycles_per_gate,32
 pid_slice,bench_lanes,2
-pid_slice,cell_area_um2,356693
+pid_slice,cell_area_um2,369377
 pid_slice,core_area_um2,1.32477e+06
 pid_slice,die_area_um2,1.35762e+06
-pid_slice,excepted_endpoints,1312
+pid_slice,excepted_endpoints,1318
 pid_slice,exceptions,6
 pid_slice,gate_interval_lanes,64
-pid_slice,hold_slack_ns,0.092994
+pid_slice,hold_slack_ns,0.115142
 pid_slice,max_delays_ns,48.51
 pid_slice,period_ns,8.51
-pid_slice,power_mw,21.016
-pid_slice,setup_slack_ns,1.00826
+pid_slice,power_mw,21.2655
+pid_slice,setup_slack_ns,0.941127
 pid_slice,synth_cells,18286
-pid_slice,timed_endpoints,19565
-pid_slice,wire_length_um,1.04832e+06
+pid_slice,timed_endpoints,19568
+pid_slice,wire_length_um,1.0555e+06
 pid_top,bench_cycles_per_gate,32
 pid_top,bench_lanes,2
-pid_top,cell_area_um2,208456
+pid_top,cell_area_um2,224365
 pid_top,core_area_um2,6.77816e+06
 pid_top,die_area_um2,6.89917e+06
 pid_top,excepted_endpoints,1784
 pid_top,exceptions,17
 pid_top,gate_interval_lanes,64
-pid_top,hold_slack_ns,0.089742
+pid_top,hold_slack_ns,0.101766
 pid_top,max_delays_ns,118.51
 pid_top,period_ns,8.51
-pid_top,power_mw,90.6021
-pid_top,setup_slack_ns,1.02399
-pid_top,synth_cells,5091
+pid_top,power_mw,91.7715
+pid_top,setup_slack_ns,0.765689
+pid_top,synth_cells,5136
 pid_top,timed_endpoints,13275
-pid_top,wire_length_um,1.46061e+06
+pid_top,wire_length_um,1.48104e+06
