@@ -157,12 +157,13 @@ each driver by new tie cells at its loads. The pairs are placed only after the
 rows under the macros are cut, because a row that holds a placed cell is not
 cut, and placed at the floorplan step the pairs kept three rows whole, whose
 Metal1 rails then shorted to ``u_slice2`` four times at detailed routing.
-Placement is sensitive to these few cells. In four trials with the pairs at
-y = 2,050 to 2,200 um (placed at the floorplan step) the placed top's setup
-ranged from -0.515 ns (at 2,150 um, on the core reset's recovery paths to
-``u_march_a``, under the placed bound of -0.43 ns) to +0.300 ns. The layout at
-2,200 um with the pairs placed after the row cut meets it by 0.020 ns at
-placement and by 0.439 ns after routing.
+Placement is sensitive to these few cells. In trials on release 1.1's slice
+views, with the pairs at y = 2,050 to 2,200 um and placed at the floorplan
+step, the placed top's setup ranged from -0.515 ns (at 2,150 um, on the core
+reset's recovery paths to ``u_march_a``, under the placed bound of -0.43 ns)
+to +0.300 ns. The origin of 2,200 um was chosen from those trials, not
+derived. With the spares and the pairs placed after the row cut, the top of
+run ``t40`` reads +0.325 ns at placement and +0.766 ns at sign-off.
 
 Counting the slices and the reorder buffers as macros, the top's utilization
 is 85.5% of the core (run ``t36``). The slices are placed on the row grid, so
@@ -760,16 +761,18 @@ onto ``test_mode``, one output joined to ``scan_en`` and one spare taken out.
      - 11,699 (0.88)
      - 15,074 (0.22)
    * - routed utilization (release 1.1)
-     - 57.5% (56.6%)
-     - 85.7%
+     - 57.6% (56.6%)
+     - 85.8% (85.5%)
    * - worst distance to a cluster (um)
      - 152.3
-     - 159.9
+     - 158.7
    * - worst setup and hold slack by sign-off (ns; release 1.1)
-     - 0.925, 0.100 (1.008, 0.093)
-     - 0.840, 0.092 (1.024, 0.090)
+     - 0.941, 0.115 (1.008, 0.093)
+     - 0.766, 0.102 (1.024, 0.090)
 
-The slack is that of sign-off's timing checks on the routed layouts, over
+The figures are those of runs ``r25`` and ``t40`` (:doc:`Release 1.2 layouts
+<../runs/base_1_2>`), whose layouts also carry the diodes of section Antenna
+margin and, at the top, the IDCODE pairs. The slack is that of sign-off's timing checks on the routed layouts, over
 every mode and corner. The repair after placement reports the diodes' 104
 open pins as floating pins, and the scan shift test lists
 the spare flops as scan flops outside every chain.
@@ -804,10 +807,14 @@ through a higher metal, and at the top it sees no antenna area through the
 slice abstract. Two steps of the flow close the gap.
 
 Before global routing, the slice places an ``sg13g2_antennanp`` beside every
-gate that a north input reaches and beside the driver of every north output
-(``flow/pid_slice/route_north_antennas.tcl``). These are the pins that the
-top's wires reach across the channels. The diode goes in before the nets are
-routed, so that the router joins it low on the net, next to its gate.
+gate that a north input reaches, beside the driver of every north output and
+beside the driver of every result output on the east edge, 152 diodes in all
+(``flow/pid_slice/route_north_antennas.tcl``). The north pins are those that
+the top's wires reach across the channels. The results' top nets end at hold
+buffers in the skid regions, whose rows are full, so a diode there lands too
+far from its gate to count, and the slice's diode protects the net instead.
+The diode goes in before the nets are routed, so that the router joins it low
+on the net, next to its gate.
 
 After detailed routing, each level runs a diode stage (``make eco
 LEVEL=pid_slice`` and ``make eco-top``) between the route and final stages.
