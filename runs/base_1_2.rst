@@ -38,6 +38,13 @@ Runs
        ``make views-top``, whole sign-off with ``--record``, own checks
      - SIGNOFF PASS, setup +0.766 ns, hold +0.102 ns; every own check and
        its bad input passed
+   * - ``t42``
+     - ``pid_top``
+     - ``make drc-extra-top`` on the ``t40`` GDS, and ``make handoff`` from
+       the ``r25`` and ``t40`` sign-off runs, in the working build
+     - the kit's extra rules: drc passed (28 min at six threads); hand-off
+       built, with 988 and 1,273 spare cells listed, the 15 IDCODE bits and
+       all 36 SDC read-backs passing
    * - ``t41``
      - ``pid_top``
      - ``t40`` from its tree, hold repaired on the global routes without the

@@ -510,3 +510,13 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`base_1_2`
+   * - t42
+     - ``pid_top``
+     - DRC of the ``t40`` GDS with the kit's extra rules (``make drc-extra-top``): passed; ``make handoff`` built from ``r25`` and ``t40``
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`base_1_2`
