@@ -326,7 +326,7 @@ with a pin plan, against the requirements and the released design.
      - the top's floorplan check against the taps file, seen failing on a
        VDD tap moved 10 um in x (``check-floorplan-top-bad``), and the tap
        corridor check on the filled GDS (``make tap-access``), runs ``t36``
-       and the release run
+       and the release runs ``t38`` and ``t43``
    * - D3
      - A buffer turned R90 has its Metal4 supply bars east to west, as the
        Metal5 straps run, so no strap crosses them, and the ``VDD!`` bars may
@@ -336,7 +336,7 @@ with a pin plan, against the requirements and the released design.
        release 1.0 and its Metal5 straps across their Metal4 pins.
      - the current density check of the top, which reports the Via4 cuts
        onto the buffers' supply pins (``make current-density-top``, release
-       run)
+       runs ``t38`` and ``t43``)
    * - D4
      - A narrower column holds fewer of the TopMetal1 straps that carry the
        vertical feed to the middle slices.
@@ -347,7 +347,7 @@ with a pin plan, against the requirements and the released design.
        of *Physical plan* gives the count and the drop against the top's
        share.
      - the top's static drop report at the peak workload and at 1.25 times
-       it (``make ir-report``, release run)
+       it (``make ir-report``, release runs ``t38`` and ``t43``)
 
 Release 1.2 cases
 -----------------
@@ -378,7 +378,7 @@ requirements, the released design and its flow.
        locked after the row cut (``flow/pid_top/idcode_place.tcl``).
      - the read-back of the final database (``make check-idcode``), seen
        failing on a pair pulled apart, a value that the ties do not give and
-       a missing database (``check-idcode-bad``), release run
+       a missing database (``check-idcode-bad``), release run ``t43``
    * - E2
      - The slice's floorplan check counts every ``sdf*`` instance and fails
        unless the traced chains hold them all, so the spare flops, on no chain
@@ -402,7 +402,7 @@ requirements, the released design and its flow.
        spare diodes in every spare cluster.
      - the strict runs and their ratios per class at both levels
        (``make antenna-ratios-slice``, ``make antenna-ratios-top``,
-       ``runs/antenna_margin.rst``)
+       ``runs/antenna_margin.rst``), release runs ``r27`` and ``t43``
    * - E4
      - A dont_touch flop stops the tree builder (ODB-0370), so keeping
        every spare dont_touch would stop both levels at the tree stage.
@@ -413,7 +413,7 @@ requirements, the released design and its flow.
      - the read-back of each level's final layout (``make check-spares``,
        ``make check-spares-top``), which fails on a missing, resized or
        connected spare, seen failing on four planted faults
-       (``check-spares-bad``)
+       (``check-spares-bad``), release runs ``r27`` and ``t43``
    * - E5
      - The fill script stopped on any input that held fill on a layer it
        knows, so a second step or a later metal-only redraw would stop it,
@@ -425,4 +425,4 @@ requirements, the released design and its flow.
        fill in the GDS with this release's.
      - ``make fill-steps`` on the slice in ``make signoff`` (front end then
        metal equals one run, a second front-end run refused) and on the top's
-       release GDS, with its bad inputs (``fill-steps-bad``)
+       release GDS (``t44``), with its bad inputs (``fill-steps-bad``)

@@ -484,50 +484,60 @@ held to AFil.g2 and g3 and MnFil.h and k):
      - ``pid_slice`` alone (``r17``)
      - ``pid_top`` (``t25``, release 1.0)
      - ``pid_top`` (``t38``, release 1.1)
+     - ``pid_top`` (``t43``, release 1.2)
    * - Activ
      - 35 to 55
      - 35.33
      - 43.36
      - 39.47
+     - 39.24
    * - GatPoly
      - at least 15
      - 23.87
      - 18.73
      - 20.61
+     - 20.58
    * - Metal1
      - 35 to 60
      - 41.66
      - 42.37
      - 42.17
+     - 42.09
    * - Metal2
      - 35 to 60
      - 41.38
      - 45.99
      - 43.71
+     - 42.99
    * - Metal3
      - 35 to 60
      - 42.99
      - 47.55
      - 45.54
+     - 45.25
    * - Metal4
      - 35 to 60
      - 47.93
      - 50.54
      - 48.62
+     - 48.68
    * - Metal5
      - 35 to 60
      - 38.03
      - 44.62
      - 42.53
+     - 42.30
    * - TopMetal1
      - 25 to 70
      - 15.61 (not met)
      - 44.28
      - 41.94
+     - 41.94
    * - TopMetal2
      - 25 to 70
      - 0.00 (not met)
      - 49.02
+     - 47.65
      - 47.65
 
 The slice cannot meet TM1.c and TM2.c by itself: its TopMetal1 is its supply
@@ -540,7 +550,9 @@ run: with them on, the slice is open on those two rules (``r17``), and an open
 slice leaves the top open through its check of the hardened block. Every
 800 um window over the slices is judged in the top's run. Activ is the
 tightest figure in the slice, 0.33 points over the minimum, as its free area
-is only the halos and the core's edge.
+is only the halos and the core's edge. The run was repeated with the density rules on
+release 1.1's slice (``r24``, Activ 35.38%) and on release 1.2's (``r26``,
+Activ 35.53%): in both only TM1.c and TM2.c fail.
 
 Spare cells
 -----------
@@ -771,7 +783,8 @@ onto ``test_mode``, one output joined to ``scan_en`` and one spare taken out.
      - 0.766, 0.102 (1.024, 0.090)
 
 The figures are those of runs ``r25`` and ``t40`` (:doc:`Release 1.2 layouts
-<../runs/base_1_2>`), whose layouts also carry the diodes of section Antenna
+<../runs/base_1_2>`); the release run gave the same (``r27`` and ``t43``,
+:doc:`Release 1.2 <../runs/release_1_2>`). The layouts also carry the diodes of section Antenna
 margin and, at the top, the IDCODE pairs. The slack is that of sign-off's timing checks on the routed layouts, over
 every mode and corner. The repair after placement reports the diodes' 104
 open pins as floating pins, and the scan shift test lists

@@ -4,8 +4,9 @@ Release 1.2 layouts
 Release 1.2 adds spare cells and metal-programmable IDCODE fields to the base
 layers of both levels, draws the fill as front-end and metal steps on request,
 and adds diodes where the strict antenna deck finds a net over 180. These are
-the working build's layouts of that change. The release run from a clean
-checkout of a release commit has not been made yet.
+the working build's layouts of that change. Release 1.2's run from a clean
+checkout of commit ``e1a50ba`` (runs ``r27``, ``t43`` and ``t44``) gave the
+same figures (:doc:`release_1_2`).
 
 Runs
 ----

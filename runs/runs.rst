@@ -520,3 +520,33 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`base_1_2`
+   * - r27
+     - ``pid_slice``
+     - release 1.2: ``make signoff`` in a clean checkout of ``e1a50ba``, empty build folder, then ``signoff run --release`` and ``make handoff``: SIGNOFF PASS in both runs, figures equal to ``r25``
+     - +0.941
+     - 0
+     - +0.115
+     - -
+     - 0
+     - 369,377
+     - :doc:`release_1_2`
+   * - t43
+     - ``pid_top``
+     - the top's part of release 1.2: SIGNOFF PASS in both runs, figures equal to ``t40``, own checks and their bad inputs pass
+     - +0.766
+     - 0
+     - +0.102
+     - -
+     - 0
+     - 224,365
+     - :doc:`release_1_2`
+   * - t44
+     - ``pid_top``
+     - DRC of the ``t43`` GDS with the kit's extra rules (``make drc-extra-top``): passed; ``make fill-steps`` on the ``t43`` GDS: equal, second front-end run refused; ``make handoff`` built from ``r27`` and ``t43``
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_1_2`

@@ -272,3 +272,39 @@ free rather than pairing them. Both of its jobs end EQUIVALENT with exit 0
 and nothing open, on 1,073 compare points, the 97 outputs and the 850 macro
 pins among them (run on ``r22``'s placement). The products are proved there
 only through those outputs and pins.
+
+Release 1.2 (runs ``r25`` and ``r27``)
+--------------------------------------
+
+Run ``r25`` laid the slice out with its 52 spare clusters, the diodes at the
+north pins and result outputs and the diode stage, and ran the whole sign-off
+in the working build (:doc:`base_1_2`). Run ``r27`` is the slice's part of the
+release run, with the same figures (:doc:`release_1_2`).
+
+.. code-block:: text
+
+   figures: synth_cells=18286 die_area_um2=1.3576e+06 core_area_um2=1.3248e+06 cell_area_um2=3.6938e+05
+     wire_length_um=1.0555e+06 power_mw=21.265 period_ns=8.51 setup_slack_ns=0.94113 hold_slack_ns=0.11514
+   SIGNOFF PASS pid_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The five worst endpoints of ``func`` at the binding corners (``r27``):
+
+.. code-block:: text
+
+   slow, setup
+   slack  max  setup  0  0.941127  u_velocity.y_q[23]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  0.944235  u_velocity.y_q[26]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  0.959870  u_velocity.y_q[17]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   slack  max  setup  0  0.984566  u_velocity.x_q[26]$_DFFE_PP_/D   u_velocity.cordic_step_q[1]$_DFFE_PN0P_/Q
+   slack  max  setup  0  1.004490  u_velocity.y_q[11]$_DFFE_PP_/D   u_velocity.cordic_step_q[2]$_DFFE_PN0P_/Q
+   fast, hold
+   slack  min  hold   0  0.115142  u_bank_b.u_macro/A_DIN[61]       u_corner_turn.write_data_q[29]$_DFFE_PP_/Q
+   slack  min  hold   0  0.134052  u_bank_b.u_macro/A_BM[22]        u_corner_turn.write_high_q$_DFFE_PP_/Q
+   slack  min  hold   0  0.134423  u_bank_b.u_macro/A_BM[23]        u_corner_turn.write_high_q$_DFFE_PP_/Q
+   slack  min  hold   0  0.134437  u_bank_b.u_macro/A_BM[21]        u_corner_turn.write_high_q$_DFFE_PP_/Q
+   slack  min  hold   0  0.134468  u_bank_b.u_macro/A_BM[20]        u_corner_turn.write_high_q$_DFFE_PP_/Q
+
+The CORDIC step of the velocity estimator still sets setup, 0.067 ns closer
+than in release 1.1, and an SRAM data input still sets hold. ``shift`` keeps
+15.43 ns of setup and 0.148 ns of hold (``u_config.wdata_q[29]``), ``bist``
+the ``func`` figures at the slow corner and 4.18 ns of setup at the fast one.
