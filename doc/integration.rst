@@ -9,9 +9,9 @@ leave on the east edge. The APB3 port, the test access port, the scan ports,
 the clocks and the resets are on the north edge. Supply enters on TopMetal2 at
 five taps a rail, three on the north edge and two on the south.
 
-This page goes with release 1.1 (commit ``a25ae76``). Its figures come from
-the release runs, ``r23`` for ``pid_slice`` and ``t38`` for ``pid_top``
-(:doc:`Runs <../runs/runs>`, :doc:`Release 1.1 <../runs/release_1_1>`), and
+This page goes with release 1.2 (commit ``e1a50ba``). Its figures come from
+the release runs, ``r27`` for ``pid_slice`` and ``t43`` for ``pid_top``
+(:doc:`Runs <../runs/runs>`, :doc:`Release 1.2 <../runs/release_1_2>`), and
 each table names the run that gave its figures. Release 1.1 keeps release
 1.0's function, ports and supply tap x; the outline, the pins' places and
 order, the north taps' y and every layout figure changed. ``make handoff`` builds the files
@@ -19,9 +19,9 @@ that this page names (section Hand-off).
 
 Release 1.2 adds spare cells, metal-programmable IDCODE bits and antenna
 diodes (sections Metal-only changes and Metal-programmable IDCODE fields). Its
-layouts are signed off in the working build only (runs ``r25`` and ``t40``,
-:doc:`Release 1.2 layouts <../runs/base_1_2>`), so the other tables of this
-page keep release 1.1's figures until its release run is made.
+release runs reproduced the layouts and sign-off figures of the working
+build's runs ``r25`` and ``t40``
+(:doc:`Release 1.2 layouts <../runs/base_1_2>`).
 
 Placing the block
 -----------------
@@ -84,7 +84,7 @@ Pins
 
 Every signal pin is 0.20 um wide along its edge and 0.72 um deep. The south
 edge has none. The places below are those of the release layout (run
-``t38``), which the floorplan check holds to the pin plan.
+``t43``), which the floorplan check holds to the pin plan.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ TopVia2 cuts up into the tap. The block keeps a corridor free for each tap,
 from the tap to the die edge: no fill on TopMetal1 or TopMetal2, and the LEF
 leaves the corridor open in its TopMetal1 and TopMetal2 blockages. The free
 width is checked on the filled GDS (``make tap-access``, ``pid_top_tap_access.txt``
-in the hand-off, run ``t38``):
+in the hand-off, run ``t43``):
 
 .. list-table::
    :header-rows: 1
@@ -270,15 +270,15 @@ Your grid must give the taps:
        whole static drop must stay within that range.
      -
    * - Current of each rail
-     - 75.5 mA at 1.20 V and the peak workload's 90.60 mW, 94.4 mA at 1.25
+     - 76.5 mA at 1.20 V and the peak workload's 91.77 mW, 95.6 mA at 1.25
        times that power
-     - ``t38``
+     - ``t43``
    * - Taps
      - every one of the ten joined to its rail; sign-off's drop analysis
        fed all ten at once
-     - ``t38``
+     - ``t43``
 
-The block's own drop, from the taps to the cells, is 0.82% on VDD and 0.77% on
+The block's own drop, from the taps to the cells, is 0.84% on VDD and 0.81% on
 VSS at 1.25 times the peak workload's power, against the 2% that the
 specification gives the block (next section). That limit covers the block
 alone: the drop of your grid up to the taps comes on top of it and is yours to
@@ -302,28 +302,28 @@ out. Each slice counts with the power of its own run.
    * - Part
      - Power (mW)
      - Run
-   * - Four slices, 21.02 mW each
-     - 84.06
-     - ``r23``
+   * - Four slices, 21.27 mW each
+     - 85.06
+     - ``r27``
    * - Reorder buffers (two SRAMs)
      - 0.07
-     - ``t38``
+     - ``t43``
    * - Top's clock network
-     - 2.66
-     - ``t38``
+     - 2.87
+     - ``t43``
    * - Top's registers
-     - 3.18
-     - ``t38``
+     - 3.19
+     - ``t43``
    * - Top's combinational logic
-     - 0.62
-     - ``t38``
+     - 0.58
+     - ``t43``
    * - ``pid_top`` in all
-     - 90.60
-     - ``t38``
+     - 91.77
+     - ``t43``
 
-A slice's 21.02 mW divides into 3.42 mW of clock network, 8.59 mW of
+A slice's 21.27 mW divides into 3.67 mW of clock network, 8.59 mW of
 registers, 4.09 mW of combinational logic and 4.91 mW in its three SRAMs
-(run ``r23``). Leakage is 0.006 mW in a slice and 0.003 mW in the top's own
+(run ``r27``). Leakage is 0.006 mW in a slice and 0.003 mW in the top's own
 cells.
 
 The static drop of the two levels adds up, because the top's analysis ends at
@@ -342,44 +342,44 @@ physical plan divides the 2% into 0.75% in a slice and 1.25% at the top at
      - Run
    * - ``pid_slice``
      - VDD
-     - 0.020% (0.24 mV)
-     - 0.025%
+     - 0.030% (0.36 mV)
+     - 0.037%
      - 0.75%
-     - ``r23``
+     - ``r27``
    * - ``pid_slice``
      - VSS
-     - 0.021% (0.26 mV)
-     - 0.027%
+     - 0.025% (0.30 mV)
+     - 0.031%
      - 0.75%
-     - ``r23``
+     - ``r27``
    * - ``pid_top``
      - VDD
-     - 0.635% (7.62 mV)
-     - 0.794%
+     - 0.644% (7.72 mV)
+     - 0.804%
      - 1.25%
-     - ``t38``
+     - ``t43``
    * - ``pid_top``
      - VSS
-     - 0.593% (7.11 mV)
-     - 0.741%
+     - 0.625% (7.50 mV)
+     - 0.781%
      - 1.25%
-     - ``t38``
+     - ``t43``
    * - Block, both levels
      - VDD
-     - 0.655%
-     - 0.819%
+     - 0.673%
+     - 0.842%
      -
-     - ``r23``, ``t38``
+     - ``r27``, ``t43``
    * - Block, both levels
      - VSS
-     - 0.614%
-     - 0.767%
+     - 0.650%
+     - 0.812%
      -
-     - ``r23``, ``t38``
+     - ``r27``, ``t43``
 
 The worst points of the top are on the Metal1 rails of the east column's rows
-at its west edge, beside ``u_slice1``, at (1,684.32, 1,345.68) um on VDD and
-(1,684.32, 1,719.90) um on VSS.
+at its west edge, beside ``u_slice1``, at (1,687.20, 1,368.36) um on VDD and
+(1,684.32, 1,372.14) um on VSS.
 
 Supply current density is held to 0.42 of the technology LEF's DC limit (70%
 of 0.6 times it) in every wire and via at peak power. The limits by layer are
@@ -393,25 +393,24 @@ in :doc:`Physical plan <physical>`, Power grid.
      - Where
      - Run
    * - ``pid_slice``
-     - 15.09%
-     - a hold buffer's Metal1 supply pin on VSS
-     - ``r23``
+     - 11.99%
+     - an inverter's Metal1 supply pin on VSS
+     - ``r27``
    * - ``pid_top``
-     - 38.45%
-     - a clock buffer's Metal1 supply pin on VDD, in the east column's south
-       end
-     - ``t38``
+     - 40.21%
+     - a flip-flop's Metal1 supply pin on VSS, just north of ``u_reorder_b``
+     - ``t43``
 
-At the top, TopMetal2 reaches 11.46% beside the north VDD tap at x = 440 um
-and TopVia2 5.68%. The Via4 cuts onto the reorder buffers' Metal4 supply pins
-reach at most 2.62% (VDD, ``u_reorder_b``).
+At the top, TopMetal2 reaches 11.60% beside the north VDD tap at x = 440 um
+and TopVia2 5.74%. The Via4 cuts onto the reorder buffers' Metal4 supply pins
+reach at most 2.66% (VDD, ``u_reorder_b``).
 
 Fill and density
 ----------------
 
 The GDS of ``pid_top`` carries the kit's dummy fill on every layer from Activ
 to TopMetal2, its own and the slices', and meets the kit's density rules by
-itself, every global rule and every 800 um window (run ``t38``, the figures by
+itself, every global rule and every 800 um window (run ``t43``, the figures by
 layer in :doc:`Physical plan <physical>`, Fill and density). You need to draw
 no fill over the block. Fill stops 1 um inside the outline (3 um on TopMetal1
 and TopMetal2), so your own fill must keep the rules' spacing from the edge as
@@ -428,10 +427,11 @@ Antennas at the pins
 Sign-off's antenna check passed at both levels. Because the kit's deck takes
 a net as protected as soon as any diffusion joins it, the routed top was also
 checked with a strict copy of the deck that counts no protection through the
-top metal (:doc:`Strict antenna check of the top <../runs/antenna_top>`, run
-``t36``, whose routing the release layout keeps). No net of the top, of the
-slices or of the SRAMs is over the kit's limits of 200 (cumulative metal) and
-20 (cumulative via); the worst top net reaches 199.4.
+top metal (:doc:`Strict antenna check of the top <../runs/antenna_top>`,
+``make antenna-ratios-top`` in run ``t43``). No net of the top, of the slices
+or of the SRAMs is over the kit's limits of 200 (cumulative metal) and 20
+(cumulative via). The worst top net reaches 179.3 and the worst slice net
+176.1.
 
 The LEF gives each pin's antenna data: the gate area behind every input (but
 ``s_apb_paddr[1:0]``, which drive nothing inside), the diffusion area of the 84
@@ -447,23 +447,23 @@ limit have no diode:
      - Ratio inside the block
      - Layer
      - Your metal before 200
-   * - ``scan_in[2]``
-     - 170.9
+   * - ``scan_in[0]``
+     - 174.1
      - Metal5
-     - about 6.2 um2
-   * - ``s_apb_psel``
-     - 168.1
+     - about 12.5 um2
+   * - ``iq3_first``
+     - 164.4
      - Metal4
-     - about 5.8 um2
-   * - ``m_axis_tready``
-     - 146.0
-     - Metal4
-     - about 5.9 um2
+     - about 3.9 um2
+   * - ``scan_in[4]``
+     - 145.3
+     - Metal5
+     - about 11.7 um2
 
-Give these a diode next to the pin. ``scan_in[3]`` (557.0), ``scan_in[7]``
-(432.9), ``scan_in[0]`` (304.4) and ``scan_in[5]`` (153.0) have a diode inside
+Give these a diode next to the pin. ``scan_in[1]`` (215.3), ``s_apb_psel``
+(215.0), ``iq3_valid`` (208.4) and ``scan_in[2]`` (97.8) have a diode inside
 the block. The figures are from the release LEF (``pid_top.lef`` of run
-``t38``).
+``t43``).
 
 Timing
 ------
@@ -632,8 +632,9 @@ that it shares with the port's own register (clock reconvergence), which a
 number cannot carry, so each port's delay is then moved by the credit of its
 worst path in that corner. The header of each file lists the arrivals and the
 range of credits that it holds. Read back alone with the final netlist and the
-SPEF, every one of the 36 files gives sign-off's worst setup and hold to 0.1 ps
-(``LEVEL_sdc_check.txt``, runs ``r23`` and ``t38``).
+SPEF, every one of the 36 files gives sign-off's worst setup and hold to within
+0.8 ps, and each of the top's 18 to within 0.1 ps (``LEVEL_sdc_check.txt``,
+runs ``r27`` and ``t43``).
 
 .. list-table:: Mean clock arrival at the registers (ns), every mode
    :header-rows: 1
@@ -646,40 +647,40 @@ SPEF, every one of the 36 files gives sign-off's worst setup and hold to 0.1 ps
      - Run
    * - ``pid_top``
      - ``clk``
-     - 4.230
-     - 2.640
-     - 1.765
-     - ``t38``
+     - 4.127
+     - 2.623
+     - 1.806
+     - ``t43``
    * - ``pid_top``
      - ``pclk``
-     - 0.723
-     - 0.456
+     - 0.729
+     - 0.455
      - 0.303
-     - ``t38``
+     - ``t43``
    * - ``pid_top``
      - ``tck``
-     - 1.240
-     - 0.778
-     - 0.525
-     - ``t38``
+     - 1.219
+     - 0.770
+     - 0.518
+     - ``t43``
    * - ``pid_slice``
      - ``clk``
-     - 1.810
-     - 1.123
-     - 0.749
-     - ``r23``
+     - 1.999
+     - 1.236
+     - 0.815
+     - ``r27``
 
 The clock tree's buffers and wires are slowest at the slow corner (1.08 V,
 125 C, maximum RC) and fastest at the fast one, so the same routed tree brings
-the edge of ``clk`` to the registers 4.23 ns after the pin at the slow corner
-and 1.77 ns after it at the fast corner (3.59 and 1.59 ns in release 1.0). Because every budget counts from that
+the edge of ``clk`` to the registers 4.13 ns after the pin at the slow corner
+and 1.81 ns after it at the fast corner (3.59 and 1.59 ns in release 1.0). Because every budget counts from that
 arrival, each corner's SDC carries its own latency in the port delays, while
 the budget itself stays the same.
 
 The Liberty views are written with the routed tree, so their arcs count from
 the clock pins and carry this latency. The port registers of ``clk`` are
-within 0.252 ns of the mean at the top (run ``t38``, 0.065 ns in release 1.0)
-and 0.059 ns in a slice (run ``r23``).
+within 0.243 ns of the mean at the top (run ``t43``, 0.065 ns in release 1.0)
+and 0.079 ns in a slice (run ``r27``).
 
 Exceptions
 ~~~~~~~~~~
@@ -774,27 +775,27 @@ Sign-off results
      - Run
    * - ``pid_slice``
      - ``func``, ``bist``
-     - +1.008
-     - +0.093
-     - ``r23``
+     - +0.941
+     - +0.115
+     - ``r27``
    * - ``pid_slice``
      - ``shift``
-     - +15.468
-     - +0.109
-     - ``r23``
+     - +15.427
+     - +0.148
+     - ``r27``
    * - ``pid_top``
      - ``func``, ``bist``
-     - +1.024
-     - +0.090
-     - ``t38``
+     - +0.766
+     - +0.102
+     - ``t43``
    * - ``pid_top``
      - ``shift``
-     - +2.185
-     - +0.107
-     - ``t38``
+     - +2.321
+     - +0.108
+     - ``t43``
 
 Flat timing of the top with the four routed slices passes every mode at both
-corners, with +1.008 ns of setup and +0.090 ns of hold (run ``t38``).
+corners, with +0.798 ns of setup and +0.102 ns of hold (run ``t43``).
 
 Clocks and resets
 -----------------
@@ -840,7 +841,8 @@ Scan chains
 
 Every flip-flop outside the ``tck`` domain is a mux-D scan flop in one of ten
 chains. Each chain holds one clock only. The TAP's own registers, its reset
-synchronizer and the BIST done synchronizer into ``tck`` are in no chain.
+synchronizer, the BIST done synchronizer into ``tck`` and the spare flops are
+in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +875,7 @@ synchronizer and the BIST done synchronizer into ``tck`` are in no chain.
 
 The chains hold 12,370 flops, and a full load takes 1,530 shift cycles. The
 scan shift simulation on the final netlists passed through all ten chains
-(runs ``r23`` and ``t38``).
+(runs ``r27`` and ``t43``).
 
 Entering test mode
 ~~~~~~~~~~~~~~~~~~
@@ -1139,6 +1141,7 @@ Hand-off
 ``make handoff`` starts only when both levels' sign-off runs in
 ``build/signoff`` gave SIGNOFF PASS, and it fails when an SDC read back alone
 misses sign-off's worst setup or hold by more than 10 ps. Nothing that it
-builds is committed. Release 1.1 built it from a clean checkout of commit
-``a25ae76`` after ``make signoff`` and the release sign-off of both levels
-(*Release 1.1* in the run records), as release 1.0 did from ``3ef504b``.
+builds is committed. Release 1.2 built it from a clean checkout of commit
+``e1a50ba`` after ``make signoff`` and the release sign-off of both levels
+(*Release 1.2* in the run records), as release 1.1 did from ``a25ae76`` and
+release 1.0 from ``3ef504b``.
