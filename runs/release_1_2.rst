@@ -13,10 +13,11 @@ diodes, the spare counts and distances, the IDCODE pairs' places and the
 strict antenna ratios. The DEFs were not compared byte by byte, because the
 working build was no longer on the machine.
 
-Runs at eight threads for the layouts and ``make signoff``; the release
-runs beside them at six, the extra DRC at four and the top's fill steps at
-three. CI ran beside them on a clean clone of the same commit with an empty
-HOME and passed in 19.6 minutes.
+``make signoff`` ran at eight threads; the release runs, started beside it
+once each level's sign-off was done, at six, the extra DRC at four and the
+top's fill steps at three. CI ran at four threads beside the first 20 minutes
+of ``make signoff``, on a clean clone of the same commit with an empty HOME,
+and passed in 19.6 minutes.
 
 Sign-off
 --------
@@ -33,7 +34,8 @@ Sign-off
        their bad inputs)
      - SIGNOFF PASS, 29 passed (``r27``)
      - SIGNOFF PASS, 30 passed (``t43``)
-     - 228 min, with the runs below beside it from its 118th minute
+     - 228 min, with CI beside it in its first 20 minutes and the runs
+       below from its 118th
    * - ``signoff run --release``
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed
