@@ -68,9 +68,10 @@ lines::
    figures: ... die_area_um2=6.8992e+06 ... cell_area_um2=2.2437e+05 wire_length_um=1.481e+06 power_mw=91.772 period_ns=8.51 setup_slack_ns=0.76569 hold_slack_ns=0.10177 ...
    SIGNOFF PASS pid_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both reports have ``release`` = true, and ``record`` passed in both: the
-figures lie within the bars of ``runs/signoff.csv``, which ``--record`` wrote
-from ``r25`` and ``t40``, so it was not written again. The top met the goal of
+Both reports have ``release`` = true, and ``record`` passed in both. Every
+figure of the release reports equals ``runs/signoff.csv``, which ``--record``
+wrote from ``r25`` and ``t40``, to the six significant digits that the file
+keeps, so a ``--record`` run would write the same file and none was made. The top met the goal of
 at most 6,900,000 um2 on ``die_area_um2``.
 
 Both levels' figures against release 1.1:
