@@ -948,3 +948,5 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_FILES,$(level))))
 
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).gds \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
+
+include eco/eco.mk

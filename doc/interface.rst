@@ -290,7 +290,8 @@ APB register map
      - RO, W1C
      - ``clk``
      - bit 0 IDLE; bit 1 ENSEMBLE_ERROR, sticky, write 1 to clear; bit 2
-       MBIST_BUSY; bit 3 ENABLED, the enable as the core sees it
+       MBIST_BUSY; bit 3 ENABLED, the enable as the core sees it; bit 4
+       RESULT_STALL (release 1.3), sticky, write 1 to clear
    * - 0x1000 + 0x1000 * s + 4 * a
      - slice s
      - as the slice space
@@ -302,6 +303,15 @@ APB register map
      - ``clk``
      - writes go to all four slices in the same cycle; reads go to all four
        and return slice 0's data; the error is that of any slice
+
+RESULT_STALL is set in every ``clk`` cycle in which some slice's skid buffer
+holds that slice's ``res_ready`` low while ENABLED is 1. It shows that the
+result stream's consumer fell behind, so that the slices stopped and held the
+beamformer back. The skid buffers' reset state, MBIST (which runs only while the
+block is disabled) and a disable never set it, and with the paced workload and
+a consumer that keeps ``m_axis_tready`` high it stays 0. The core reset clears
+it. A write of 1 to bit 4 clears it, and a set in the same cycle wins, as for
+ENSEMBLE_ERROR. Release 1.2 has no RESULT_STALL and reads bit 4 as 0.
 
 Any other address ends with ``pslverr``. A ``pclk``-domain register answers with
 ``pready`` high in the first access cycle. A ``clk``-domain access crosses the
@@ -354,6 +364,9 @@ Where requests meet
    * - ``m_axis_tready`` low
      - ``tvalid`` and ``tdata`` hold; the reorder waits; slices stop through
        their skid buffers once both buffers are full
+   * - CORE_STATUS.ENSEMBLE_ERROR or RESULT_STALL set in the cycle in which a
+       write of 1 to the same bit clears it
+     - the set wins, and the bit reads 1 afterwards
    * - ``res_ready`` low in cycle t
      - up to two more results can arrive (cycles t and t + 1); the skid buffer
        has four entries and keeps ``res_ready`` high only while at most one is
@@ -414,7 +427,7 @@ Shift-IR and Shift-DR only. No boundary-scan register is built.
      - Data register
    * - IDCODE (after reset)
      - 0010
-     - 32 bits, captures 0x15049001
+     - 32 bits, captures 0x25049001 (release 1.2: 0x15049001)
    * - SCAN_SETUP
      - 1000
      - 1 bit; captures test mode, Update-DR loads it
@@ -426,8 +439,9 @@ Shift-IR and Shift-DR only. No boundary-scan register is built.
      - 1111, and every other code
      - 1 bit, captures 0
 
-The IDCODE holds version 1 (bits 31:28), part number 0x5049 (bits 27:12) and a
+The IDCODE holds version 2 (bits 31:28), part number 0x5049 (bits 27:12) and a
 manufacturer field of zero (bits 11:1), which chip integration replaces.
+Release 1.2 holds version 1, so that software can tell the two apart.
 
 MBIST fail bits: bits 0 to 2 are slice 0's ``u_bank_a``, ``u_bank_b`` and
 ``u_coef``, bits 3 to 5 slice 1's, bits 6 to 8 slice 2's, bits 9 to 11 slice
