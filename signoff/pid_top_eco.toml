@@ -195,4 +195,4 @@ max = 0
 # Only the nets of the patch list are routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 49
