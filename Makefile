@@ -456,6 +456,8 @@ ci: model
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/ci/$$level -j $(THREADS) || exit 1; \
 	done
+	$(MAKE) eco-sources
+	signoff run signoff/pid_top_eco.toml --only lock,design,bench,mutants --out build/ci/pid_top_eco -j $(THREADS)
 	$(MAKE) place LEVEL=pid_slice
 	$(MAKE) check-floorplan LEVEL=pid_slice
 	$(MAKE) check-floorplan-bad

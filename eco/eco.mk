@@ -108,7 +108,7 @@ $(ECO_STAMP): $(TOP_FINAL_STAMP)
 	cp $(TOP_OUT)/final/pid_top.sdc $(ECO_RESULTS)/5_route.sdc
 	awk '$$1 == "chain" && $$2 == $(ECO_SCAN_CHAIN) { $$5 += 1; grown = 1 } { print } END { exit !grown }' \
 	  $(TOP_PLACE)/scan_chains.txt > $(ECO_OUT)/eco/scan_chains.txt
-	diff $(TOP_PLACE)/scan_chains.txt $(ECO_OUT)/eco/scan_chains.txt | grep '^>'
+	grep "^chain $(ECO_SCAN_CHAIN) " $(ECO_OUT)/eco/scan_chains.txt
 	echo "eco: $$(( $$(date +%s) - $$(cat $(ECO_OUT)/eco/start) )) s" | tee $(ECO_OUT)/eco/runtime
 	touch $@
 
