@@ -426,3 +426,80 @@ requirements, the released design and its flow.
      - ``make fill-steps`` on the slice in ``make signoff`` (front end then
        metal equals one run, a second front-end run refused) and on the top's
        release GDS (``t44``), with its bad inputs (``fill-steps-bad``)
+
+Release 1.3 cases
+-----------------
+
+Cases found in reading the plan for release 1.3, a metal-only change on
+release 1.2's base, against the requirements, the released design, its flow
+and benches and sign-off's notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The base is not tied to release 1.2's layout. With version 2 written
+       into ``rtl/pid_idcode_fields.sv``, as the integration notes said, the
+       rebuilt base drives bits 29 and 28 from their other cells and the pair
+       placement swaps four base cells. The frozen check and the GDS
+       comparison still pass, because both compare with that same rebuilt
+       base.
+     - high
+     - The base's ``rtl/``, ``constraints/``, ``designs/`` and ``flow/`` are
+       locked as release 1.2 has them. A digest of the base (each GDS layer of
+       both levels, the final DEFs' cells and places) is committed from a
+       base whose figures equal 1.2's and checked before the change's stage
+       runs. The new IDCODE value is in the change's patch, and the note is
+       corrected.
+     - ``make eco-digest-check`` before the change's stage, seen failing on
+       a base built with the IDCODE version changed in the RTL
+       (``runs/base_digest.rst``) and on a moved cell (``eco-digest-bad``)
+   * - F2
+     - A plain detailed route on the routed top also reroutes neighbouring
+       nets and the clock trunks. The worst strict antenna net is 179.3
+       against 180, and a rerouted neighbour with no diode near its gate can
+       pass it. Nearly every metal layer would then count as changed.
+     - high
+     - The change's nets alone are routed, in a scratch session from the DEF
+       in which every other net is held as special wiring, and their stanzas
+       are spliced into the base DEF, so every other net keeps its wiring line
+       for line. The change's targets bound nets_rerouted to the patch's 49
+       nets.
+     - sign-off's nets_rerouted against the patch's net count, the strict
+       antenna run and the trunk check on the changed layout (run ``e2``)
+   * - F3
+     - The lock does not cover the bench that signs off the change, so the
+       new checks could be written by the RTL patch's author or weaken an
+       existing expectation unseen.
+     - high
+     - The bench change is a patch of its own, written from the
+       specification apart from the RTL patch. It adds checks and changes no
+       expectation but the IDCODE value, and is locked after the release.
+     - the bench patch read against the register map and the TAP section of
+       the interface specification; the lock from release 1.3 on
+   * - F4
+     - The top bench has its twelve runs, the most that sign-off takes, and a
+       set beating a clear in the same cycle cannot be seen at the ports.
+     - medium
+     - The checks go into the stall, workload, core reset, enable, MBIST and
+       TAP runs. A directed simulation of the bridge's core side checks that
+       the set wins.
+     - ``make eco-bridge-sim``, seen failing on a copy in which the clear
+       wins (``eco-bridge-sim-bad``), and the mutants of the patched copy
+   * - F5
+     - The new register's clock leaf could be chosen by fanout alone. The new
+       chain link is a bare wire, the top's ``clk`` leaves spread from 1.76 to
+       3.96 ns, its hold slack is +0.102 ns, and a metal-only change can add
+       no delay cell.
+     - medium
+     - The register takes the leaf of ``rdata_q[4]``, the chain place ahead
+       of it and the reset of both (7 sinks of 8 on the leaf), and its paths
+       are timed at both corners before routing.
+     - the change's paths timed on the unrouted and the routed layout, and
+       sign-off's hold in every mode at the fast corner (run ``e2``)

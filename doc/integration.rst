@@ -1058,9 +1058,13 @@ every bit's driver is a locked tie cell of the value that
 ``rtl/pid_idcode_fields.sv`` gives, its net reaches no other driver, and an
 unconnected, locked, dont_touch cell of the other value abuts it in its row.
 It writes this list, with the place of each pair, to
-``build/checks/idcode_ties.txt``. After a flip, change the value in
-``rtl/pid_idcode_fields.sv`` to match, so that the RTL and the check agree
-with the layout.
+``build/checks/idcode_ties.txt``. After a flip, put the new value into the
+change's RTL patch in ``eco/`` and check the changed database against the
+patched copy of ``pid_idcode_fields.sv`` (``IDCODE_FIELDS``). Leave
+``rtl/pid_idcode_fields.sv`` as the base has it: the base is rebuilt from it,
+and a changed value there makes synthesis swap the driving and the spare cell
+of each flipped pair, so that four base cells change places. Release 1.3 does
+it so for bits 29 and 28.
 
 Metal-only changes
 ------------------
