@@ -952,3 +952,4 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
 
 include eco/eco.mk
+include tests/eco_bridge/eco_bridge.mk
