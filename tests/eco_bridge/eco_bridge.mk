@@ -5,7 +5,8 @@
 BRIDGE_SV ?= build/eco/src/rtl/pid_bridge_core.sv
 ECO_BRIDGE_OUT ?= build/eco/bridge
 ECO_BRIDGE_BAD := build/eco/bridge_bad
-BRIDGE_BAD_EDIT ?=
+# The bad copy sets RESULT_STALL only when no clear of it comes in the same cycle.
+BRIDGE_BAD_EDIT ?= s/if (enable [&][&] result_stall) begin/if (enable \&\& result_stall \&\& !(state_q == STATE_DECODE \&\& core_status_q \&\& write_q \&\& cfg_wdata_q[4])) begin/
 export BRIDGE_BAD_EDIT
 
 # simulate the core side of the bridge alone, by default the patched copy
@@ -17,8 +18,7 @@ eco-bridge-sim: eco-sources
 eco-bridge-sim-bad: eco-sources
 	rm -rf $(ECO_BRIDGE_BAD)
 	mkdir -p $(ECO_BRIDGE_BAD)
-# Make the bad copy here: BRIDGE_BAD_EDIT is the sed script that lets the clear of RESULT_STALL win. It
-# reaches sed through the environment, so it may hold quotes.
+# BRIDGE_BAD_EDIT reaches sed through the environment, so it may hold quotes.
 	sed -e "$$BRIDGE_BAD_EDIT" $(BRIDGE_SV) > $(ECO_BRIDGE_BAD)/pid_bridge_core.sv
 	if cmp -s $(BRIDGE_SV) $(ECO_BRIDGE_BAD)/pid_bridge_core.sv; then \
 	  echo "eco-bridge-sim-bad: the bad copy equals $(BRIDGE_SV), so BRIDGE_BAD_EDIT changed nothing"; exit 1; \
