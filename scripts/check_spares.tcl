@@ -20,6 +20,28 @@ set fanout [dict get $plan SPARE_TIE_FANOUT]
 if {![dict exists $settings SPARE_REACH]} { error "SPARE_REACH is not set in $::env(CHECK_CONFIG)" }
 set reach [dict get $settings SPARE_REACH]
 
+# read the spares that a metal patch takes, each with its function and the nets of its listed pins
+set taken {}
+set listed {}
+set patch [expr {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""}]
+if {$patch} {
+  source [file join [file dirname [info script]] eco_patch.tcl]
+  foreach entry [read_patch_list $::env(CHECK_PATCH)] {
+    lassign $entry kind name function connections
+    if {$kind ne "spare"} {
+      if {[string match $prefix* $name]} { fail "the patch changes $name without taking it as a spare" }
+      continue
+    }
+    if {[dict exists $taken $name]} { fail "the patch takes $name twice" }
+    dict set taken $name $function
+    foreach connection $connections {
+      lassign $connection pin net_name
+      dict set listed $name/$pin $net_name
+    }
+  }
+  puts "spares: the patch $::env(CHECK_PATCH) takes [dict size $taken] spares on [dict size $listed] pins"
+}
+
 # read the layout
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 read_def $::env(CHECK_DEF)
@@ -50,6 +72,7 @@ for {set index 0} {$index < $clusters} {incr index} {
   foreach load [dict get $cluster loads] {
     lassign $load name pin net_name
     dict set tied $name/$pin $net_name
+    if {[dict exists $listed $name/$pin]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin]
@@ -73,9 +96,9 @@ for {set index 0} {$index < $clusters} {incr index} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getInst] getName] eq $name && [$iterm isOutputSignal]} { set driven 1; continue }
       incr loads
-      if {![dict exists $tied [pin_name $iterm]] || [dict get $tied [pin_name $iterm]] ne $net_name} {
-        fail "tie net $net_name also reaches [pin_name $iterm]"
-      }
+      if {[dict exists $listed [pin_name $iterm]]} continue
+      if {[dict exists $tied [pin_name $iterm]] && [dict get $tied [pin_name $iterm]] eq $net_name} continue
+      fail "tie net $net_name also reaches [pin_name $iterm]"
     }
     if {!$driven} { fail "tie net $net_name is not driven by $name" }
     if {$loads > $fanout} { fail "tie net $net_name has $loads loads, over the limit of $fanout" }
@@ -90,7 +113,7 @@ foreach inst [concat {*}[dict values $members]] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $tied [pin_name $iterm]]} continue
+    if {$net eq "NULL" || [dict exists $tied [pin_name $iterm]] || [dict exists $listed [pin_name $iterm]]} continue
     if {[$iterm isOutputSignal]} {
       if {$tie} continue
       set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
@@ -110,15 +133,59 @@ foreach inst [$block getInsts] {
   }
 }
 
-# write the spare cell list
+# find each pin that the patch lists on its net
+set moved 0
+dict for {pin_path net_name} $listed {
+  regexp {^(.*)/([^/]+)$} $pin_path -> name pin
+  if {![dict exists $planned $name]} { fail "the patch takes $name, which is not a spare of the plan"; continue }
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { fail "the patch lists pin $pin, which $name has not"; continue }
+  set net [$iterm getNet]
+  if {$net_name eq "-"} {
+    if {$net ne "NULL"} { fail "$pin_path is on [$net getName], the patch leaves it open"; continue }
+  } elseif {$net eq "NULL"} {
+    fail "$pin_path is open, the patch puts it on $net_name"; continue
+  } elseif {[$net getName] ne $net_name} {
+    fail "$pin_path is on [$net getName], the patch puts it on $net_name"; continue
+  }
+  incr moved
+}
+if {$patch} {
+  puts "spares: $moved of the patch's [dict size $listed] pins on their listed nets, the spares' other inputs on their tie nets"
+}
+
+# write the spare cell list, with the state of each cell when a patch is given
+# With SPARE_LIST_FREE_ONLY set the list leaves out the cells that the patch takes.
+set free_only [expr {[info exists ::env(SPARE_LIST_FREE_ONLY)] && $::env(SPARE_LIST_FREE_ONLY) ne ""}]
 file mkdir [file dirname $::env(SPARE_LIST)]
 set handle [open $::env(SPARE_LIST) w]
-puts $handle "# spare cells of [$block getName]: instance, cell, and x and y of the lower-left corner in um"
+if {$free_only} {
+  set title "free spare cells of [$block getName][expr {$patch ? " after the patch $::env(CHECK_PATCH)" : ""}]"
+} else {
+  set title "spare cells of [$block getName]"
+}
+if {$patch && !$free_only} {
+  puts $handle "# $title: instance, cell, x and y of the lower-left corner in um, and state (used FUNCTION, or tied as inserted)"
+} else {
+  puts $handle "# $title: instance, cell, and x and y of the lower-left corner in um"
+}
+set listed_cells 0
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [concat {*}[dict values $members]]] {
+  set used [dict exists $taken [$inst getName]]
+  if {$free_only && $used} continue
   lassign [$inst getLocation] x y
-  puts $handle [format "%-28s %-18s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  set line [format "%-28s %-18s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  if {$patch && !$free_only} {
+    append line "  " [expr {$used ? "used [dict get $taken [$inst getName]]" : "tied"}]
+  }
+  puts $handle $line
+  incr listed_cells
 }
 close $handle
+if {$patch} {
+  set free [expr {[llength [concat {*}[dict values $members]]] - [dict size $taken]}]
+  puts "spares: [dict size $taken] used and $free tied, $listed_cells of them in the cell list"
+}
 puts "spares: cell list written to $::env(SPARE_LIST)"
 
 # find the cluster centres

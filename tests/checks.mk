@@ -593,6 +593,10 @@ SPARES_OUT := $(CHECKS_OUT)/spares
 SPARES_BAD := $(CHECKS_OUT)/spares_bad
 SPARES_DEF ?= build/flow/pid_slice/final/pid_slice.def
 SPARES_TOP_DEF ?= build/flow/pid_top/final/pid_top.def
+SPARES_TOP_LIST ?= $(SPARES_OUT)/pid_top_spares.txt
+# metal patch whose spares are read back as used; with SPARES_FREE_ONLY set the list leaves them out
+SPARES_TOP_PATCH ?=
+SPARES_FREE_ONLY ?=
 
 # spare cells of the routed slice and top against their plans, with the spare cell list of each
 check-spares:
@@ -601,7 +605,8 @@ check-spares:
 
 check-spares-top:
 	CHECK_DEF=$(SPARES_TOP_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/pid_top/config.mk \
-	  SPARE_LIST=$(SPARES_OUT)/pid_top_spares.txt $(TOP_PNR_RUN) scripts/check_spares.tcl
+	  CHECK_PATCH=$(SPARES_TOP_PATCH) SPARE_LIST_FREE_ONLY=$(SPARES_FREE_ONLY) \
+	  SPARE_LIST=$(SPARES_TOP_LIST) $(TOP_PNR_RUN) scripts/check_spares.tcl
 
 # The slice's read-back must fail on a copy of its routed DEF with spare_03_nand2_1_0 turned into a
 # nand2_2, an input of spare_05_nand2_1_1 moved from its tie net onto test_mode, the output of
