@@ -41,8 +41,13 @@ scan-shift:
 	tests/scan_shift/run.sh --out $(CHECKS_OUT)/scan_shift
 
 # scan shift through every chain of the routed slice and top
+# A changed top can name its own layout folder and chain list.
+SCAN_SHIFT_FINAL_OUT ?= $(CHECKS_OUT)/scan_shift_final
+SCAN_SHIFT_TOP_LAYOUT ?=
+SCAN_SHIFT_TOP_CHAINS ?=
 scan-shift-final:
-	tests/scan_shift/run.sh --stage final --out $(CHECKS_OUT)/scan_shift_final
+	tests/scan_shift/run.sh --stage final --out $(SCAN_SHIFT_FINAL_OUT)$(if $(SCAN_SHIFT_TOP_LAYOUT), --top-layout $(SCAN_SHIFT_TOP_LAYOUT))$(if \
+	  $(SCAN_SHIFT_TOP_CHAINS), --top-chains $(SCAN_SHIFT_TOP_CHAINS))
 
 # The slice run must fail with two flops of chain 0 swapped in its order file, and with test mode left
 # off, where the reset synchronizers clear the chains.

@@ -7,6 +7,8 @@ levels="pid_slice pid_top"
 out=build/checks/scan_shift
 plusargs=""
 stage=place
+top_layout=""
+top_chains=""
 declare -A order_override=()
 time_limit=${SCAN_SHIFT_TIMEOUT:-1800}
 
@@ -17,8 +19,11 @@ while [ $# -gt 0 ]; do
     --plusargs) plusargs=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --stage) stage=$2; shift 2 ;;
+    --top-layout) top_layout=$2; shift 2 ;;
+    --top-chains) top_chains=$2; shift 2 ;;
     *)
-      echo "usage: $0 [--levels LEVELS] [--order LEVEL=FILE] [--plusargs \"+WORD ...\"] [--stage place|final] [--out DIR]" >&2
+      echo "usage: $0 [--levels LEVELS] [--order LEVEL=FILE] [--plusargs \"+WORD ...\"] [--stage place|final]" \
+        "[--top-layout DIR] [--top-chains FILE] [--out DIR]" >&2
       exit 2 ;;
   esac
 done
@@ -69,10 +74,15 @@ for level in $levels; do
   sources="pid_slice $([ $level = pid_top ] && echo pid_top)"
   mkdir -p $folder/inputs
   for source in $sources; do
-    place=build/flow/$source/place
     layout=build/flow/$source/$stage
+    chains=build/flow/$source/place/scan_chains.txt
+    # take a changed top from its own layout folder and chain list
+    if [ $source = pid_top ]; then
+      layout=${top_layout:-$layout}
+      chains=${top_chains:-$chains}
+    fi
     stamp=$(ls -d $layout/.stamp-* 2>/dev/null | head -1)
-    for file in $layout/$source.odb $place/scan_chains.txt; do
+    for file in $layout/$source.odb $chains; do
       [ -f $file ] || { echo "scan_shift: ERROR $file is missing"; inputs_ok=0; }
     done
     if [ -z "$stamp" ]; then
@@ -82,12 +92,17 @@ for level in $levels; do
     [ $inputs_ok -eq 1 ] || continue
     before=$(stat -c %Y $layout/$source.odb)
     cp -p $layout/$source.odb $folder/inputs/$source.odb
-    cp -p $place/scan_chains.txt $folder/inputs/${source}_scan_chains.txt
+    cp -p $chains $folder/inputs/${source}_scan_chains.txt
     if [ ! -e $stamp ] || [ "$(stat -c %Y $layout/$source.odb)" != "$before" ]; then
       echo "scan_shift: ERROR $layout changed while it was copied"
       inputs_ok=0
     fi
-    echo "scan_shift: $level: $source at the $stage stage, $(date -r $folder/inputs/$source.odb '+%F %T')"
+    if [ $source = pid_top ] && [ -n "$top_layout$top_chains" ]; then
+      echo "scan_shift: $level: $source from $layout/$source.odb with the chain list $chains," \
+        "$(date -r $folder/inputs/$source.odb '+%F %T')"
+    else
+      echo "scan_shift: $level: $source at the $stage stage, $(date -r $folder/inputs/$source.odb '+%F %T')"
+    fi
   done
   [ -f tests/scan_shift/${level}_scan_shift.sv ] || { echo "scan_shift: ERROR bench missing"; inputs_ok=0; }
   if [ $inputs_ok -eq 0 ]; then
