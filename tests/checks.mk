@@ -160,10 +160,12 @@ flat-timing-bad:
 # BIST and TAP runs of the top bench on the final netlists
 NETLIST_BIST_TOP ?= build/flow/pid_top/final/pid_top.v
 NETLIST_BIST_SLICE ?= build/flow/pid_slice/final/pid_slice.v
+NETLIST_BIST_DESIGN ?= designs/pid_top.json
+NETLIST_BIST_OUT ?= $(CHECKS_OUT)/netlist_bist
 NETLIST_BIST_BAD := $(CHECKS_OUT)/netlist_bist_bad
 netlist-bist:
-	tests/netlist_bist/run.sh --out $(CHECKS_OUT)/netlist_bist --top-netlist $(NETLIST_BIST_TOP) \
-	  --slice-netlist $(NETLIST_BIST_SLICE)
+	tests/netlist_bist/run.sh --out $(NETLIST_BIST_OUT) --top-netlist $(NETLIST_BIST_TOP) \
+	  --slice-netlist $(NETLIST_BIST_SLICE) --design $(NETLIST_BIST_DESIGN)
 
 # The TAP run must fail with a fault planted in a slice's coefficient memory, and with the fail flag of
 # the first reorder buffer's march tied high in a copy of the top netlist.

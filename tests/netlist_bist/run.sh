@@ -6,6 +6,7 @@ set -uo pipefail
 out=build/checks/netlist_bist
 top_netlist=build/flow/pid_top/final/pid_top.v
 slice_netlist=build/flow/pid_slice/final/pid_slice.v
+design=designs/pid_top.json
 runs=""
 plusargs=""
 time_limit=${NETLIST_BIST_TIMEOUT:-3600}
@@ -15,11 +16,12 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --top-netlist) top_netlist=$2; shift 2 ;;
     --slice-netlist) slice_netlist=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --runs) runs=$2; shift 2 ;;
     --plusargs) plusargs=$2; shift 2 ;;
     *)
-      echo "usage: $0 [--out DIR] [--top-netlist FILE] [--slice-netlist FILE] [--runs \"tap mbist_fault\"]" \
-        "[--plusargs \"+WORD ...\"]" >&2
+      echo "usage: $0 [--out DIR] [--top-netlist FILE] [--slice-netlist FILE] [--design DESIGN_JSON]" \
+        "[--runs \"tap mbist_fault\"] [--plusargs \"+WORD ...\"]" >&2
       exit 2 ;;
   esac
 done
@@ -29,6 +31,7 @@ case $out in
   *) echo "netlist_bist: the output folder must lie under build/checks" >&2; exit 2 ;;
 esac
 [ -f designs/pid_top.json ] || { echo "netlist_bist: run from the repository root" >&2; exit 2; }
+[ -f $design ] || { echo "netlist_bist: ERROR $design is missing"; echo "netlist_bist: 0 passed, 1 failed"; exit 1; }
 rm -rf $out
 mkdir -p $out/inputs
 
@@ -37,16 +40,16 @@ declare -A run_args=()
 while IFS=$'\t' read -r name arguments; do
   run_args[$name]=$arguments
 done < <(python3 -c '
-import json
-for line in json.load(open("designs/pid_top.json"))["bench"]["plusargs"]:
+import json, sys
+for line in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     words = line.split()
     name = words[0].removeprefix("+test=")
     if name in ("tap", "mbist_fault"):
-        print(name + "\t" + line)')
+        print(name + "\t" + line)' $design)
 [ -n "$runs" ] || runs="tap mbist_fault"
 for run in $runs; do
   if [ -z "${run_args[$run]:-}" ]; then
-    echo "netlist_bist: ERROR designs/pid_top.json lists no +test=$run run"
+    echo "netlist_bist: ERROR $design lists no +test=$run run"
     echo "netlist_bist: 0 passed, 1 failed"
     exit 1
   fi
@@ -75,16 +78,18 @@ fi
 
 # gather the sources: netlists, memory models, then the bench
 {
-  echo "+incdir+tb"
+  python3 -c '
+import json, sys
+print("\n".join("+incdir+" + folder for folder in json.load(open(sys.argv[1]))["bench"]["inc"]))' $design
   echo $out/inputs/$(basename $top_netlist)
   echo $out/inputs/$(basename $slice_netlist)
   python3 -c '
-import json
-design = json.load(open("designs/pid_top.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 seen = []
 for macro in design["macros"]:
     seen += [name for name in macro.get("model", []) if name not in seen]
-print("\n".join(seen + design["bench"]["files"]))'
+print("\n".join(seen + design["bench"]["files"]))' $design
 } > $out/files.f
 
 # simulate each run
