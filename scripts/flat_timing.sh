@@ -9,6 +9,7 @@ corners="slow fast"
 sdc_dir=constraints/pid_top
 top_run=""
 slice_run=""
+top_def=build/flow/pid_top/final/pid_top.def
 frozen=""
 time_limit=${FLAT_TIMING_TIMEOUT:-1800}
 
@@ -20,10 +21,11 @@ while [ $# -gt 0 ]; do
     --sdc-dir) sdc_dir=$2; shift 2 ;;
     --top-run) top_run=$2; shift 2 ;;
     --slice-run) slice_run=$2; shift 2 ;;
+    --top-def) top_def=$2; shift 2 ;;
     --inputs) frozen=$2; shift 2 ;;
     *)
       echo "usage: $0 [--out DIR] [--modes \"func shift bist\"] [--corners \"slow fast\"] [--sdc-dir DIR]" \
-        "[--top-run SIGNOFF_OUT] [--slice-run SIGNOFF_OUT] [--inputs EARLIER_OUT/inputs]" >&2
+        "[--top-run SIGNOFF_OUT] [--slice-run SIGNOFF_OUT] [--top-def FINAL_DEF] [--inputs EARLIER_OUT/inputs]" >&2
       exit 2 ;;
   esac
 done
@@ -43,9 +45,10 @@ declare -A sram_corner=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m55C)
 
 # Take the netlist and the parasitics that one sign-off run wrote from a level's final DEF, because the
 # flow's own netlists leave out the antenna cells that the extraction names.
+declare -A final_defs=([pid_top]=$top_def [pid_slice]=build/flow/pid_slice/final/pid_slice.def)
 find_run() {
   local level=$1 short=$2
-  local final_def=build/flow/$level/final/$level.def
+  local final_def=${final_defs[$level]}
   for run in $(ls -dt build/signoff_${short}_* build/signoff/$level 2>/dev/null); do
     [ -f $run/layout/export.tcl ] || continue
     grep -q "set ::so::def \"$(pwd)/$final_def\"" $run/layout/export.tcl || continue
@@ -80,7 +83,7 @@ fi
 for pair in $pairs; do
   level=${pair%%:*}
   run=${pair#*:}
-  final_def=build/flow/$level/final/$level.def
+  final_def=${final_defs[$level]}
   if [ -z "$run" ] || [ ! -d "$run" ]; then
     echo "flat_timing: ERROR no sign-off run with parasitics of $final_def"
     inputs_ok=0

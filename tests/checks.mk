@@ -131,8 +131,14 @@ current-density-bad:
 	@echo "current-density rejected a 10% limit, six times the current, a moved segment and a missing file, as it must"
 
 # flat timing of the top with the four routed slices, every mode at the slow and fast corners
+# A changed top names its final DEF and the sign-off runs to take, which are otherwise found by the DEF.
+FLAT_TIMING_OUT ?= $(CHECKS_OUT)/flat_timing
+FLAT_TIMING_TOP_DEF ?=
+FLAT_TIMING_TOP_RUN ?=
+FLAT_TIMING_SLICE_RUN ?=
 flat-timing:
-	scripts/flat_timing.sh --out $(CHECKS_OUT)/flat_timing
+	scripts/flat_timing.sh --out $(FLAT_TIMING_OUT)$(if $(FLAT_TIMING_TOP_DEF), --top-def $(FLAT_TIMING_TOP_DEF))$(if \
+	  $(FLAT_TIMING_TOP_RUN), --top-run $(FLAT_TIMING_TOP_RUN))$(if $(FLAT_TIMING_SLICE_RUN), --slice-run $(FLAT_TIMING_SLICE_RUN))
 
 # The functional mode at a clock of 5 ns must fail on setup, and a missing sign-off run must fail.
 # FLAT_TIMING_INPUTS can name the inputs folder of an earlier run while a layout run rebuilds the top.
