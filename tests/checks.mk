@@ -80,7 +80,7 @@ scan-shift-bad:
 ORFS_IHP := /opt/orfs/flow/platforms/ihp-sg13g2
 CURRENT_DENSITY_RUN ?= build/signoff/pid_slice
 CURRENT_DENSITY_TOP_RUN ?= build/signoff/pid_top
-CURRENT_DENSITY_OUT := $(CHECKS_OUT)/current_density
+CURRENT_DENSITY_OUT ?= $(CHECKS_OUT)/current_density
 CURRENT_DENSITY_BAD := $(CHECKS_OUT)/current_density_bad
 CURRENT_DENSITY_VIEWS = --def build/flow/pid_slice/final/pid_slice.def --tech-lef $(ORFS_IHP)/lef/sg13g2_tech.lef \
   --lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef \
@@ -93,7 +93,8 @@ current-density:
 	  --report $(CURRENT_DENSITY_OUT)/pid_slice.txt
 
 # supply current density of the routed top, with the slices as their abstracts
-CURRENT_DENSITY_TOP_VIEWS = --def build/flow/pid_top/final/pid_top.def --tech-lef $(ORFS_IHP)/lef/sg13g2_tech.lef \
+CURRENT_DENSITY_TOP_DEF ?= build/flow/pid_top/final/pid_top.def
+CURRENT_DENSITY_TOP_VIEWS = --def $(CURRENT_DENSITY_TOP_DEF) --tech-lef $(ORFS_IHP)/lef/sg13g2_tech.lef \
   --lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   --lef build/flow/pid_slice/views/pid_slice.lef
 
@@ -287,7 +288,7 @@ define antenna_bad
 endef
 
 # top
-ANTENNA_OUT := build/antenna_top
+ANTENNA_OUT ?= build/antenna_top
 ANTENNA_GDS ?= build/flow/pid_top/final/pid_top.gds
 ANTENNA_DEF ?= build/flow/pid_top/final/pid_top.def
 ANTENNA_SLICE_DEF ?= build/flow/pid_slice/final/pid_slice.def
@@ -416,7 +417,7 @@ unit-sizes:
 
 .PHONY: ir-report ir-report-bad
 
-IR_OUT := $(CHECKS_OUT)/ir
+IR_OUT ?= $(CHECKS_OUT)/ir
 IR_BAD := $(CHECKS_OUT)/ir_bad
 IR_RUN_pid_slice ?= build/signoff/pid_slice
 IR_RUN_pid_top ?= build/signoff/pid_top
@@ -468,12 +469,13 @@ ir-report-bad:
 .PHONY: tap-access tap-access-bad
 
 TAP_ACCESS_GDS ?= build/flow/pid_top/final/pid_top.gds
+TAP_ACCESS_REPORT ?= $(CHECKS_OUT)/tap_access.txt
 TAP_ACCESS_BAD := $(CHECKS_OUT)/tap_access_bad
 TAP_ACCESS_RUN = $(FILL_PYTHON) scripts/check_tap_access.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # free room on the top metals from each supply tap of the filled top to the die edge
 tap-access:
-	$(TAP_ACCESS_RUN) --gds $(TAP_ACCESS_GDS) --report $(CHECKS_OUT)/tap_access.txt
+	$(TAP_ACCESS_RUN) --gds $(TAP_ACCESS_GDS) --report $(TAP_ACCESS_REPORT)
 
 # The check must fail with a TopMetal2 box drawn across the corridor of the north VDD tap at x 1100,
 # on a cut GDS and on a missing one.
