@@ -138,3 +138,5 @@ $(ECO_FINAL_STAMP): $(ECO_STAMP)
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pid_top/picture.tcl > $(ECO_OUT)/final/picture.log 2>&1
 	echo "final: $$(( $$(date +%s) - $$(cat $(ECO_OUT)/final/start) )) s" | tee $(ECO_OUT)/final/runtime
 	touch $@
+
+include eco/checks.mk
