@@ -140,3 +140,4 @@ $(ECO_FINAL_STAMP): $(ECO_STAMP)
 	touch $@
 
 include eco/checks.mk
+include eco/digest.mk
