@@ -16,7 +16,7 @@ ECO_CHECK_FIELDS := $(ECO_SRC)/rtl/pid_idcode_fields.sv
 
 # Each check runs in a make of its own, so that one failure leaves the others to run. The checks on the
 # layout come first and those on the sign-off run of the changed top last.
-ECO_CHECKS := eco-spares eco-idcode eco-clock-trunks eco-scan-shift eco-netlist-bist eco-reset-x eco-tap-access \
+ECO_CHECKS := eco-cells eco-spares eco-idcode eco-clock-trunks eco-scan-shift eco-netlist-bist eco-reset-x eco-tap-access \
   eco-antenna-ratios eco-ir-report eco-current-density eco-flat-timing
 
 eco-checks:
@@ -31,6 +31,29 @@ eco-checks:
 	done; \
 	echo "eco-checks: $$(( $(words $(ECO_CHECKS)) - failed )) passed, $$failed failed, logs in $(ECO_CHECKS_OUT)/logs"; \
 	[ $$failed -eq 0 ]
+
+# cells of the changed top against the base's, which sign-off's cell counts stand in for
+eco-cells:
+	mkdir -p $(ECO_CHECKS_OUT)
+	python3 scripts/eco_cells.py --base $(TOP_OUT)/final/pid_top.def --changed $(ECO_CHECK_LAYOUT)/pid_top.def \
+	  --report $(ECO_CHECKS_OUT)/cells.txt
+
+# The comparison must fail on a copy of the changed DEF with spare_40_buf_4_0 one site east and
+# spare_41_inv_2_1 made an inv_4.
+ECO_CELLS_BAD := $(ECO_CHECKS_BAD)/cells
+eco-cells-bad:
+	rm -rf $(ECO_CELLS_BAD)
+	mkdir -p $(ECO_CELLS_BAD)
+	awk '$$1 == "-" && $$2 == "spare_40_buf_4_0" && $$6 == "(" { $$7 += 480; moved = 1 } \
+	  $$1 == "-" && $$2 == "spare_41_inv_2_1" && $$3 == "sg13g2_inv_2" { $$3 = "sg13g2_inv_4"; resized = 1 } \
+	  { print } END { exit !(moved && resized) }' $(ECO_CHECK_LAYOUT)/pid_top.def > $(ECO_CELLS_BAD)/pid_top.def
+	test $$(diff $(ECO_CHECK_LAYOUT)/pid_top.def $(ECO_CELLS_BAD)/pid_top.def | grep -c '^>') -eq 2
+	if python3 scripts/eco_cells.py --base $(TOP_OUT)/final/pid_top.def --changed $(ECO_CELLS_BAD)/pid_top.def \
+	  --report $(ECO_CELLS_BAD)/cells.txt > $(ECO_CELLS_BAD)/check.log 2>&1; then \
+	  cat $(ECO_CELLS_BAD)/check.log; echo "eco-cells passed a moved and a resized cell"; exit 1; \
+	fi
+	grep -E "^eco cells: (resized: 1 \(spare_41_inv_2_1\)|moved: 1 \(spare_40_buf_4_0\))" $(ECO_CELLS_BAD)/check.log
+	@echo "eco-cells rejected a moved and a resized cell, as it must"
 
 # spares of the patch read back as used, all others as tied, and the list of those still free
 eco-spares:
@@ -87,7 +110,7 @@ eco-flat-timing:
 	  FLAT_TIMING_SLICE_RUN=$(ECO_CHECK_SLICE_RUN)
 
 # bad inputs of the changed top, each of which must fail
-eco-checks-bad: eco-spares-bad eco-scan-shift-bad eco-idcode-bad eco-netlist-bist-bad eco-flat-timing-bad
+eco-checks-bad: eco-cells-bad eco-spares-bad eco-scan-shift-bad eco-idcode-bad eco-netlist-bist-bad eco-flat-timing-bad
 	@echo "eco-checks-bad: every bad input of the changed top was rejected"
 
 # The read-back must fail on a copy of the changed DEF with input B of spare_09_nand2_1_0 put back on

@@ -91,6 +91,10 @@ $(ECO_STAMP): $(TOP_FINAL_STAMP)
 	rm -rf $(ECO_OUT)/eco $(ECO_OUT)/final $(ECO_RESULTS)
 	mkdir -p $(ECO_OUT)/eco $(ECO_RESULTS)
 	date +%s > $(ECO_OUT)/eco/start
+	@echo "eco: the base against its committed digest"
+	$(MAKE) --no-print-directory eco-digest-check DIGEST_BUILD=build > $(ECO_OUT)/eco/digest.log 2>&1 \
+	  || { grep -E "^differs|FAIL" $(ECO_OUT)/eco/digest.log | head -20; echo "eco: the base differs from its digest"; exit 1; }
+	tail -1 $(ECO_OUT)/eco/digest.log
 	PROJECT_ROOT=$(PROJECT_ROOT) ECO_OUT=$(ECO_OUT)/eco ECO_LEFS="$(TOP_LEFS)" ECO_BASE_DEF=$(TOP_OUT)/final/pid_top.def \
 	  ECO_PATCH=$(ECO_PATCH) ECO_LAYERS_TCL=flow/pid_top/fastroute.tcl $(ECO_LAYER_SETTINGS) \
 	  $(TOP_PNR_RUN) scripts/eco_route.tcl > $(ECO_OUT)/eco/route.log 2>&1 || { tail -30 $(ECO_OUT)/eco/route.log; exit 1; }
@@ -132,6 +136,10 @@ $(ECO_FINAL_STAMP): $(ECO_STAMP)
 	  || { tail -20 $(ECO_OUT)/final/fill.log; exit 1; }
 	cat $(ECO_OUT)/final/fill.txt
 	rm -f $(ECO_OUT)/final/pid_top_front.gds
+	$(MAKE) --no-print-directory eco-gds-compare GDS_BASE=$(TOP_OUT)/final/pid_top.gds GDS_CHANGED=$(ECO_OUT)/final/pid_top.gds \
+	  GDS_REPORT=$(ECO_OUT)/final/gds_compare.txt > $(ECO_OUT)/final/gds_compare.log 2>&1 \
+	  || { tail -20 $(ECO_OUT)/final/gds_compare.log; exit 1; }
+	grep -iE "^(masks|changed|compare)" $(ECO_OUT)/final/gds_compare.txt || tail -5 $(ECO_OUT)/final/gds_compare.txt
 	@echo "final: the change's paths on the routed layout, extracted"
 	$(call eco_paths,$(ECO_OUT)/final/pid_top.def,extract,$(ECO_OUT)/final/paths)
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_OUT)/final/pid_top.def PICTURE_PNG=$(ECO_OUT)/final/pid_top.png \
