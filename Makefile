@@ -41,7 +41,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth place place-stages cts grt route final layout layout-stages views signoff drc-extra-top check-clock-trunks \
+.PHONY: synth place place-stages cts grt route final layout layout-stages views signoff drc-extra-top drc-extra-eco check-clock-trunks \
   check-clock-trunks-bad signoff-quick signoff-full equivalence equivalence-inputs early check-floorplan check-floorplan-bad bench model ci clean
 
 # synthesis
@@ -282,20 +282,24 @@ signoff-quick:
 signoff-full:
 	signoff run signoff/pid_slice.toml -j $(THREADS)
 
-# whole sign-off of both levels from the committed files, then the project's own checks on the layouts,
-# each also on a bad input that it must reject
+# whole sign-off of the slice, the base top and the changed top from the committed files, then the
+# project's own checks on the layouts, each also on a bad input that it must reject
 # Each level's run writes to build/signoff/LEVEL, where the top's run finds the slice's.
 signoff:
 	$(MAKE) views
 	$(MAKE) views-top
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-layout eco-synth
+	signoff run signoff/pid_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
 	  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top \
 	  antenna-ratios-slice antenna-ratios-top
+	$(MAKE) eco-checks eco-bridge-sim
 	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
 	  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
 	  antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad
+	$(MAKE) eco-checks-bad eco-digest-bad eco-gds-compare-bad eco-bridge-sim-bad
 
 # DRC of the routed top with the kit's extra rules, which the whole run leaves out (21 minutes in run t39)
 drc-extra-top:
@@ -303,6 +307,13 @@ drc-extra-top:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pid_top.toml > build/pid_top_extra.toml
 	grep -q '^extra_rules = true$$' build/pid_top_extra.toml
 	signoff run build/pid_top_extra.toml --only drc --out build/signoff_top_drc_extra -j $(THREADS)
+
+# the same on the changed top's GDS
+drc-extra-eco:
+	mkdir -p build
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pid_top_eco.toml > build/pid_top_eco_extra.toml
+	grep -q '^extra_rules = true$$' build/pid_top_eco_extra.toml
+	signoff run build/pid_top_eco_extra.toml --only drc --out build/signoff_eco_drc_extra -j $(THREADS)
 
 # equivalence of the placed slice with its RTL
 EQUIV_DIR := build/flow/pid_slice/equivalence

@@ -458,8 +458,9 @@ and benches and sign-off's notes.
        runs. The new IDCODE value is in the change's patch, and the note is
        corrected.
      - ``make eco-digest-check`` before the change's stage, seen failing on
-       a base built with the IDCODE version changed in the RTL
-       (``runs/base_digest.rst``) and on a moved cell (``eco-digest-bad``)
+       a base built with the IDCODE version changed in the RTL, on 13 of 93
+       lines, since that rebuild drew the whole top anew
+       (``runs/base_digest.rst``), and on a moved cell (``eco-digest-bad``)
    * - F2
      - A plain detailed route on the routed top also reroutes neighbouring
        nets and the clock trunks. The worst strict antenna net is 179.3

@@ -865,17 +865,19 @@ in no chain.
    * - 8
      - bit 8
      - ``clk``
-     - 1,530
-     - the top's ``clk`` flops
+     - 1,531 (release 1.2: 1,530)
+     - the top's ``clk`` flops, with RESULT_STALL's register ahead of
+       ``u_bridge_core.rdata_q[4]``
    * - 9
      - bit 9
      - ``pclk``
      - 100
      - the top's ``pclk`` flops (APB register file)
 
-The chains hold 12,370 flops, and a full load takes 1,530 shift cycles. The
-scan shift simulation on the final netlists passed through all ten chains
-(runs ``r27`` and ``t43``).
+The chains hold 12,371 flops, and a full load takes 1,531 shift cycles
+(release 1.2: 12,370 and 1,530). The scan shift simulation on the final
+netlists passed through all ten chains (runs ``r27`` and ``t43`` for release
+1.2, and ``make eco-checks`` on run ``e2`` for the changed top).
 
 Entering test mode
 ~~~~~~~~~~~~~~~~~~
@@ -944,9 +946,10 @@ Shift-DR only. Connect ``tdo_en`` to the enable of the ``tdo`` pad.
      - 1111 and every other code
      - 1 bit, captures 0
 
-The IDCODE holds version 1 (bits 31:28), part number 0x5049 (bits 27:12) and a
-manufacturer field of zero (bits 11:1). No boundary-scan register is built,
-because the chip's pad ring provides it.
+The IDCODE holds version 2 (bits 31:28), part number 0x5049 (bits 27:12) and a
+manufacturer field of zero (bits 11:1), and captures 0x25049001. Release 1.2
+holds version 1 (0x15049001). No boundary-scan register is built, because the
+chip's pad ring provides it.
 
 Metal-programmable IDCODE fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -967,7 +970,9 @@ trial flip of bit 28 on the routed top, followed by an incremental global and
 detailed route, moved no cell and left no routing violation, and the check
 below then passed against version 0. The cells below are named
 ``u_tap.u_idcode_fields.NAME``, and the pairs lie in three rows of five from
-(1,719.84, 2,199.96) um in the east column, beside the TAP's logic.
+(1,719.84, 2,199.96) um in the east column, beside the TAP's logic. The table
+gives release 1.3's values and drivers; release 1.2 drives bit 29 from
+``bit29_lo`` (0) and bit 28 from ``bit28_hi`` (1).
 
 .. list-table::
    :header-rows: 1
@@ -988,15 +993,15 @@ below then passed against version 0. The cells below are named
      - ``bit30_hi``
      - move ``u_tap.idcode_version[2]`` from ``bit30_lo/L_LO`` to ``bit30_hi/L_HI``
    * - 29
-     - 0
-     - ``bit29_lo``
-     - ``bit29_hi``
-     - move ``u_tap.idcode_version[1]`` from ``bit29_lo/L_LO`` to ``bit29_hi/L_HI``
-   * - 28
      - 1
-     - ``bit28_hi``
+     - ``bit29_hi``
+     - ``bit29_lo``
+     - move ``u_tap.idcode_version[1]`` from ``bit29_hi/L_HI`` to ``bit29_lo/L_LO``
+   * - 28
+     - 0
      - ``bit28_lo``
-     - move ``u_tap.idcode_version[0]`` from ``bit28_hi/L_HI`` to ``bit28_lo/L_LO``
+     - ``bit28_hi``
+     - move ``u_tap.idcode_version[0]`` from ``bit28_lo/L_LO`` to ``bit28_hi/L_HI``
    * - 11
      - 0
      - ``bit11_lo``
@@ -1061,10 +1066,12 @@ It writes this list, with the place of each pair, to
 ``build/checks/idcode_ties.txt``. After a flip, put the new value into the
 change's RTL patch in ``eco/`` and check the changed database against the
 patched copy of ``pid_idcode_fields.sv`` (``IDCODE_FIELDS``). Leave
-``rtl/pid_idcode_fields.sv`` as the base has it: the base is rebuilt from it,
-and a changed value there makes synthesis swap the driving and the spare cell
-of each flipped pair, so that four base cells change places. Release 1.3 does
-it so for bits 29 and 28.
+``rtl/pid_idcode_fields.sv`` as the base has it, because the base is rebuilt
+from it. A top rebuilt with version 2 there came out as another layout: its
+synthesis gave 5,118 cells for 5,142, only 146 of its 10,300 logic cells that
+kept their names stayed in place, and the flipped pairs' cells swapped places
+(:doc:`Base digest <../runs/base_digest>`). Release 1.3 puts version 2 into
+its patch so for bits 29 and 28.
 
 Metal-only changes
 ------------------

@@ -392,7 +392,10 @@ chains, because they hold test mode during shift. Each slice has two
 chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has one ``clk`` chain
 (``scan_in[8]``) and one ``pclk`` chain (``scan_in[9]``), and passes
 ``scan_in[2s+1:2s]`` and ``scan_out[2s+1:2s]`` to slice ``s``. A chain holds
-one clock only and never ends on a synchronizer's first stage. Clock gates
+one clock only and never ends on a synchronizer's first stage. Release 1.3
+adds the RESULT_STALL register to the top's ``clk`` chain, ahead of
+``u_bridge_core.rdata_q[4]``, so that chain is one flop longer than in release
+1.2. Clock gates
 (``pid_clock_gate``, on ``sg13g2_slgcp_1``) take ``scan_en`` as their test
 enable. In the RTL the scan outputs are driven low; the layout stitches them.
 
@@ -498,7 +501,15 @@ The IDCODE's version (bits 31:28) and manufacturer (bits 11:1) are set by
 ``pid_idcode_fields``, one tie cell a bit with a tie cell of the other value
 abutting it, so that each of the 15 bits is flipped by moving its net from one
 cell of the pair to the other. The part number (bits 27:12) and bit 0 are
-plain logic. The pairs of release 1.2 give 0x15049001, as before.
+plain logic. The pairs of release 1.2 give 0x15049001, as before. Release 1.3
+moves the nets of bits 29 and 28 to the other cells of their pairs and gives
+0x25049001.
+
+Release 1.3 is the first such fix. It adds CORE_STATUS.RESULT_STALL (see the
+register map in :doc:`interface`) with 21 spares of eight clusters
+in the top's east column, on Metal1 to Metal5 and their vias, and changes no
+cell, base layer, pin, outline or slice. Its cells and their functions are
+listed in ``eco/metal_patch.txt``.
 
 Size
 ----

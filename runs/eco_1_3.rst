@@ -1,0 +1,187 @@
+Release 1.3 metal change (runs e1 and e2)
+=========================================
+
+Release 1.3 adds CORE_STATUS.RESULT_STALL and raises the IDCODE version to 2
+with the spare cells and the IDCODE tie pairs of release 1.2, on release 1.2's
+final top. The base was the working build copied from release 1.2's clean
+release build (runs ``r27`` and ``t43``); ``make eco-digest-check`` passed on
+it against ``eco/base_digest.txt`` on all 93 lines. Both runs used
+``make eco-layout`` at 5 threads.
+
+Patch list
+----------
+
+``eco/metal_patch.txt`` takes 21 spares in 8 of the east column's clusters and
+moves 57 pins. The four ``res_ready`` conditions are combined up the column,
+each cluster near a skid buffer adding its slice, with a ``buf_4`` repeater
+ahead of each long run and a spare diode at the far end. The set, the clear and
+the sticky register sit at the bridge's core side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster (y, um)
+     - Spares taken
+     - Function
+   * - 05 (816)
+     - ``buf_4_0``
+     - repeats slice 0's ``res_ready`` up to slice 1
+   * - 09 (1,395)
+     - ``nand2_1_0``, ``inv_2_0``, ``buf_4_0``, ``antennanp_0``
+     - slices 0 and 1 ready, repeated up to slice 2
+   * - 15 (2,258)
+     - ``nand2_1_0``, ``inv_2_0``, ``buf_4_0``, ``antennanp_0``
+     - slices 0 to 2 ready, repeated up to slice 3
+   * - 22 (3,266)
+     - ``nand2_1_0``, ``antennanp_0``
+     - a stall of any slice
+   * - 21 (3,126)
+     - ``nand2_1_0``
+     - the set, while ``u_enable_sync`` shows the block enabled
+   * - 24 (3,559)
+     - ``nand2_1_0``
+     - a write with data bit 4
+   * - 20 (2,982)
+     - ``inv_2_0``, ``nor2_1_0``, ``antennanp_1``
+     - CORE_STATUS in the decode state (from ``_02845_``), and the clear
+   * - 19 (2,835)
+     - ``sdfrbp_1_0``, ``o21ai_1_0``, ``inv_2_0``, ``mux2_1_0``, ``antennanp_0``
+     - the register, its next state, its true output, and read data bit 4
+
+The register is on ``clknet_leaf_76_clk`` (the leaf of ``rdata_q[4]``, now 7
+sinks), the reset net and scan enable of its chain neighbours, and stands
+ahead of ``rdata_q[4]`` in the ``clk`` chain of ``scan_in[8]``, which grows to
+1,531 flops. ``rdata_q[4]`` takes its next state from the multiplexer, which
+selects the register in the CORE_STATUS decode, where the old next state is 0.
+The IDCODE nets of bits 29 and 28 move to the other cell of their pairs.
+
+Run e1: two pins shut in
+------------------------
+
+The first route found no way into two pins of the patch: the Q output of
+cluster 19's flop and the pin of cluster 20's first diode, both covered by the
+held wiring of neighbouring nets. Releasing those nets would have rerouted
+nets outside the patch, so the patch was changed instead: the register is read
+from Q_N through cluster 19's spare inverter, and cluster 20's second diode is
+used. No other net was touched.
+
+Run e2: the change
+------------------
+
+All 49 nets of the patch (33 changed, 16 new) were routed in 51 s with no
+routing violation, with the other 11,555 nets held as special wiring
+(218,087 shapes). The splice kept 11,559 nets line for line. The final stage
+took 718 s, 454 s of it for the metal fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - um
+   * - on the 49 nets after the change
+     - 7,596.6
+   * - on the 33 changed nets before it
+     - 2,604.9
+   * - added
+     - 4,991.7
+   * - of it on the 16 new nets
+     - 4,280.6
+
+Among the changed nets, ``clknet_leaf_76_clk`` grew from 102.2 to 210.8 um,
+the reset net ``net4567`` from 75.6 to 181.0 um, and ``u_bridge_core.write_q``
+from 3.9 to 150.0 um. The longest new nets are the three repeated ready nets
+(599, 910 and 1,093 um).
+
+The change's paths, at the fast corner for hold and the slow one for setup,
+the worst of ``func`` and ``bist`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Hold before routing
+     - Hold, routed
+     - Setup, routed
+   * - ``spare_19_sdfrbp_1_0/D``
+     - 0.208
+     - 0.213
+     - 3.778
+   * - ``spare_19_sdfrbp_1_0/SCD`` (from ``rdata_q[16]``)
+     - 0.182
+     - 0.193
+     - 7.188
+   * - ``spare_19_sdfrbp_1_0/RESET_B``
+     - 0.689
+     - 0.688
+     - 5.463
+   * - ``rdata_q[4]/D``
+     - 0.316
+     - 0.321
+     - 1.857
+   * - ``rdata_q[4]/SCD`` (from the register)
+     - 0.204
+     - 0.205
+     - 7.438
+
+In ``shift`` the hold figures are the same. The routed clock arrives at the
+register at 2.032 ns (fast) and 4.317 ns (slow), with ``rdata_q[4]`` at 2.032
+and 4.316 and ``rdata_q[16]`` at 2.027 and 4.300.
+
+Masks
+-----
+
+``make eco-gds-compare`` on the changed top GDS against the base's: the slice
+cells, every front-end layer and the Activ and GatPoly fill are the same, and
+the change's masks are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
+and Metal5 (with the Metal2 to Metal5 fill redrawn). TopMetal1, TopVia1,
+TopMetal2, TopVia2 and the Metal1 fill are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes added
+     - Removed
+   * - Metal1 8/0
+     - 108
+     - 68
+   * - Via1 19/0
+     - 108
+     - 68
+   * - Metal2 10/0
+     - 671
+     - 481
+   * - Via2 29/0
+     - 332
+     - 222
+   * - Metal3 30/0
+     - 700
+     - 357
+   * - Via3 49/0
+     - 164
+     - 30
+   * - Metal4 50/0
+     - 351
+     - 75
+   * - Via4 66/0
+     - 86
+     - 20
+   * - Metal5 67/0
+     - 111
+     - 25
+
+Cell counts
+-----------
+
+Sign-off's frozen check passes (base_layers, pins, pin order, outline,
+TopMetal1 and TopMetal2 with 0 changes) and counts 49 nets rerouted, the
+patch's own. It also gives 2 cells added and 2 removed. On copies of the
+changed DEF run through the frozen check alone, undoing the IDCODE flip gave 0
+and 0, and one dangling net on ``bit29_hi`` alone gave 1 added: sign-off counts
+a cell as added when its first pin is connected and as removed when its last
+pin is freed, so ``bit29_hi`` and ``bit28_lo`` count as added and ``bit29_lo``
+and ``bit28_hi`` as removed, although all four stay where they were. Listing
+them under the frozen table's ``except`` does not change the counts. The two
+goals stand open in ``signoff/pending`` as a fault of the command, and
+``make eco-cells`` stands in: 0 cells added, removed, resized or moved, with
+the four tie cells and five diodes listed as connected or freed.
