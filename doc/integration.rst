@@ -23,6 +23,22 @@ release runs reproduced the layouts and sign-off figures of the working
 build's runs ``r25`` and ``t40``
 (:doc:`Release 1.2 layouts <../runs/base_1_2>`).
 
+Release 1.3 is made and signed off on the working build but not released yet
+(run ``e2``, :doc:`Release 1.3 metal change <../runs/eco_1_3>`). It is
+release 1.2's ``pid_slice`` with ``pid_top_eco``, release 1.2's top changed in
+metal alone. It adds CORE_STATUS.RESULT_STALL (bit 4 of 0x0100, sticky, write 1
+to clear; :doc:`interface`, APB register map) and captures IDCODE 0x25049001.
+Its outline, pins and their order, taps, grid, macros and every cell are
+release 1.2's. Only Metal1 to Metal5 and Via1 to Via4 change, with the metal
+fill of Metal2 to Metal5: NWell, Activ, GatPoly, the implants, Cont, the Activ
+and GatPoly fill, TopMetal1, TopMetal2 and their vias are release 1.2's. It
+takes 21 of the top's 1,273 spare cells, in clusters 05, 09, 15, 19, 20, 21, 22
+and 24 of the east column, and leaves 1,252; the slice's 988 are all free.
+Setup is +0.760 ns (1.2: +0.766), flat setup +0.792 ns (1.2: +0.798), and hold,
+power, drop, current density and the strict antenna ratios are release 1.2's
+(see the table in :doc:`Release 1.3 metal change <../runs/eco_1_3>`). The
+figures elsewhere on this page are release 1.2's unless marked.
+
 Placing the block
 -----------------
 
@@ -1098,6 +1114,14 @@ that the fix routes anew.
 Redraw only the metal fill, on a GDS that keeps this release's front-end fill
 (``scripts/fill.py --step metal``). The fill script refuses a second front-end
 step.
+
+Release 1.3 is such a fix, made by ``make eco-layout`` from the patch list
+``eco/metal_patch.txt``. It routes only the patch's own nets, with every other
+net held in place, takes the base's front-end fill and draws new metal fill,
+and compares the new GDS with the base's layer by layer. The spare read-back of the changed top
+(``make eco-spares``) lists each spare it took as used, with its function, and
+can list only the free ones, which is the list that release 1.3's hand-off is
+to carry. ``make handoff`` does not build release 1.3 yet.
 
 Hand-off
 --------

@@ -1,5 +1,5 @@
-Release 1.3 metal change (runs e1 and e2)
-=========================================
+Release 1.3 metal change (runs e1 to e3)
+========================================
 
 Release 1.3 adds CORE_STATUS.RESULT_STALL and raises the IDCODE version to 2
 with the spare cells and the IDCODE tie pairs of release 1.2, on release 1.2's
@@ -185,3 +185,82 @@ them under the frozen table's ``except`` does not change the counts. The two
 goals stand open in ``signoff/pending`` as a fault of the command, and
 ``make eco-cells`` stands in: 0 cells added, removed, resized or moved, with
 the four tie cells and five diodes listed as connected or freed.
+
+Sign-off
+--------
+
+``signoff run signoff/pid_top_eco.toml --record`` on the ``e2`` layout gave
+SIGNOFF OPEN, with every check passed and the goals open on the two rows of
+``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   OPEN  goals        6 of 8 items passed
+   SIGNOFF OPEN pid_top_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+The RTL check proved the final netlist against the patched RTL with no point
+left to random cycles, and equivalence proved it against the patched
+synthesis. ``make eco-checks`` then passed all 12 of the top's own checks on
+the changed top, and ``make eco-checks-bad`` rejected every bad input. The
+kit's extra DRC rules passed on the same GDS (run ``e3``, 42 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (``t43``)
+     - 1.3 (``e2``)
+   * - Setup, slow corner
+     - +0.766 ns
+     - +0.760 ns
+   * - Hold, fast corner
+     - +0.102 ns
+     - +0.102 ns
+   * - Power at the peak workload
+     - 91.77 mW
+     - 91.78 mW
+   * - Static drop, VDD, at the workload and 1.25 times it
+     - 0.644% / 0.804%
+     - 0.644% / 0.804%
+   * - Worst current density of the derated limit; Via4 onto the buffers
+     - 40.21%; 2.66%
+     - 40.21%; 2.66%
+   * - Strict antenna ratio, classes (a) to (d)
+     - 84.7, 133.8, 179.3, 167.1
+     - 84.7, 133.8, 179.3, 167.1
+   * - Flat timing with the routed slices, setup / hold
+     - +0.798 / +0.102 ns
+     - +0.792 / +0.102 ns
+   * - Wire length
+     - 1,481,043 um
+     - 1,486,030 um
+   * - Trunks, tap corridors
+     - 173 nets on Metal4 and Metal5; 30 um free at every tap
+     - the same
+   * - Scan chains
+     - chain 8 of 1,530 flops
+     - chain 8 of 1,531 flops, the new register at place 1,069
+
+The worst setup path is release 1.2's, from the core reset synchronizer to
+``u_reorder_b`` ``A_MEN``, 6 ps later: the reset net of the new register
+(``net4567``) grew by 105 um on that reset tree. The next paths, from
+``u_skid3`` into the reorder's pick registers, lost 9 to 28 ps beside the new
+wires in the column. Of the new nets only ``result_stall`` passes 50 in the
+strict antenna run, at 69.1 (class c).
+
+Not done here
+-------------
+
+The base was a copy of release 1.2's release build, not a rebuild from this
+commit. No clean-checkout ``make signoff`` of the three levels, no
+``--release`` run and no hand-off of release 1.3 was made, and the hand-off
+targets still build ``pid_top``. A ``--release`` run of ``pid_top_eco`` cannot
+pass while the goals on cells added and removed stand open.

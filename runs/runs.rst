@@ -550,3 +550,33 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`release_1_2`
+   * - e1
+     - ``pid_top_eco``
+     - metal change on release 1.2's top, working build: routing stopped before it began, on two pins of the patch with no way in under the held wiring
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`eco_1_3`
+   * - e2
+     - ``pid_top_eco``
+     - metal change routed (49 nets, 0 violations) and signed off: SIGNOFF OPEN, 30 checks passed, open only the goals on cells added and removed (a fault of the command); ``make eco-checks`` passed
+     - +0.760
+     - 0
+     - +0.102
+     - -
+     - 0
+     - 224,365
+     - :doc:`eco_1_3`
+   * - e3
+     - ``pid_top_eco``
+     - DRC of the ``e2`` GDS with the kit's extra rules (``make drc-extra-eco``): passed in 42 minutes
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_1_3`

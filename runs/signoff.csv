@@ -31,3 +31,19 @@ pid_top,setup_slack_ns,0.765689
 pid_top,synth_cells,5136
 pid_top,timed_endpoints,13275
 pid_top,wire_length_um,1.48104e+06
+pid_top_eco,bench_cycles_per_gate,32
+pid_top_eco,bench_lanes,2
+pid_top_eco,cell_area_um2,224365
+pid_top_eco,core_area_um2,6.77816e+06
+pid_top_eco,die_area_um2,6.89917e+06
+pid_top_eco,excepted_endpoints,1786
+pid_top_eco,exceptions,17
+pid_top_eco,gate_interval_lanes,64
+pid_top_eco,hold_slack_ns,0.101766
+pid_top_eco,max_delays_ns,118.51
+pid_top_eco,period_ns,8.51
+pid_top_eco,power_mw,91.7817
+pid_top_eco,setup_slack_ns,0.759738
+pid_top_eco,synth_cells,5128
+pid_top_eco,timed_endpoints,13284
+pid_top_eco,wire_length_um,1.48603e+06
