@@ -472,8 +472,9 @@ and benches and sign-off's notes.
        are spliced into the base DEF, so every other net keeps its wiring line
        for line. The change's targets bound nets_rerouted to the patch's 49
        nets.
-     - sign-off's nets_rerouted against the patch's net count, the strict
-       antenna run and the trunk check on the changed layout (run ``e2``)
+     - sign-off's nets_rerouted (49, the patch's 49), the strict antenna
+       run (every class as in release 1.2, worst 179.3) and the trunk check
+       (173 nets on Metal4 and Metal5) on the changed layout (run ``e2``)
    * - F3
      - The lock does not cover the bench that signs off the change, so the
        new checks could be written by the RTL patch's author or weaken an
@@ -502,5 +503,6 @@ and benches and sign-off's notes.
      - The register takes the leaf of ``rdata_q[4]``, the chain place ahead
        of it and the reset of both (7 sinks of 8 on the leaf), and its paths
        are timed at both corners before routing.
-     - the change's paths timed on the unrouted and the routed layout, and
-       sign-off's hold in every mode at the fast corner (run ``e2``)
+     - the change's paths timed on the unrouted and the routed layout (hold
+       at least +0.182 and +0.193 ns), and sign-off's hold in every mode at
+       the fast corner, +0.102 ns as in release 1.2 (run ``e2``)
