@@ -469,6 +469,8 @@ ci: model
 	done
 	$(MAKE) eco-sources
 	signoff run signoff/pid_top_eco.toml --only lock,design,bench,mutants --out build/ci/pid_top_eco -j $(THREADS)
+	$(MAKE) eco-bridge-sim
+	$(MAKE) eco-bridge-sim-bad
 	$(MAKE) place LEVEL=pid_slice
 	$(MAKE) check-floorplan LEVEL=pid_slice
 	$(MAKE) check-floorplan-bad
