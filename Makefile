@@ -292,14 +292,24 @@ signoff:
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-layout eco-synth
 	signoff run signoff/pid_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
-	  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top \
-	  antenna-ratios-slice antenna-ratios-top
-	$(MAKE) eco-checks eco-bridge-sim
-	$(MAKE) check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
-	  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
-	  antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad
-	$(MAKE) eco-checks-bad eco-digest-bad eco-gds-compare-bad eco-bridge-sim-bad
+	$(MAKE) -j $(SIGNOFF_CHECK_JOBS) signoff-checks THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
+	$(MAKE) -j $(SIGNOFF_CHECK_JOBS) signoff-checks-bad THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
+
+# The own checks read the layouts and sign-off runs and write folders of their own, so they run side by
+# side; the six strict antenna runs, 20 to 30 minutes each, are most of their time.
+SIGNOFF_CHECK_JOBS := 3
+SIGNOFF_CHECK_THREADS := 4
+SIGNOFF_CHECKS := check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
+  scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top \
+  antenna-ratios-slice antenna-ratios-top eco-checks eco-bridge-sim
+SIGNOFF_CHECKS_BAD := check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
+  ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
+  antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad \
+  eco-checks-bad eco-digest-bad eco-gds-compare-bad eco-bridge-sim-bad
+
+.PHONY: signoff-checks signoff-checks-bad
+signoff-checks: $(SIGNOFF_CHECKS)
+signoff-checks-bad: $(SIGNOFF_CHECKS_BAD)
 
 # DRC of the routed top with the kit's extra rules, which the whole run leaves out (21 minutes in run t39)
 drc-extra-top:
