@@ -754,19 +754,24 @@ TOP_VIEW_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(SLICE_VIEWS)/pid_slice_typ.lib
 TOP_VIEW_LIBS_fast := $(TOP_CORNER_LIBS_fast)
 
-views-top: final-top
-	rm -rf $(TOP_VIEWS_DIR)
-	mkdir -p $(TOP_VIEWS_DIR)
+# Write the views of a routed top; arguments: its final folder, the views folder.
+define top_views
+	rm -rf $(2)
+	mkdir -p $(2)
 	for corner in slow typ fast; do \
 	  echo "views: pid_top at the $$corner corner"; \
 	  case $$corner in slow) libs="$(TOP_VIEW_LIBS_slow)";; typ) libs="$(TOP_VIEW_LIBS_typ)";; fast) libs="$(TOP_VIEW_LIBS_fast)";; esac; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_ODB=$(TOP_OUT)/final/pid_top.odb VIEW_LIBS="$$libs" \
-	    VIEW_RCX=$(TOP_RCX) $(TOP_PNR_RUN) flow/pid_top/views.tcl > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(2) VIEW_ODB=$(1)/pid_top.odb VIEW_LIBS="$$libs" \
+	    VIEW_RCX=$(TOP_RCX) $(TOP_PNR_RUN) flow/pid_top/views.tcl > $(2)/$$corner.log 2>&1 \
+	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
-	cp $(TOP_OUT)/final/pid_top.gds $(TOP_OUT)/final/pid_top.v $(TOP_VIEWS_DIR)/
-	cp constraints/pid_top/common.sdc constraints/pid_top/func.sdc $(TOP_VIEWS_DIR)/
-	grep -m1 SIZE $(TOP_VIEWS_DIR)/pid_top.lef
+	cp $(1)/pid_top.gds $(1)/pid_top.v $(2)/
+	cp constraints/pid_top/common.sdc constraints/pid_top/func.sdc $(2)/
+	grep -m1 SIZE $(2)/pid_top.lef
+endef
+
+views-top: final-top
+	$(call top_views,$(TOP_OUT)/final,$(TOP_VIEWS_DIR))
 
 # vertical routing demand across the top's east column, from the global routes of the grt stage
 column-demand:
@@ -834,7 +839,7 @@ check-clock-trunks-top-bad:
 # hand-off of both levels, from the routed databases and sign-off runs of make signoff
 # ---------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views handoff-reports handoff-sdc-bad
+.PHONY: handoff handoff-views handoff-reports handoff-sdc-bad views-top-eco
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := pid_slice pid_top
@@ -853,6 +858,12 @@ HANDOFF_BLOCKS_pid_slice :=
 HANDOFF_BLOCKS_pid_top := build/flow/pid_slice/views/pid_slice
 HANDOFF_LEF_pid_slice := build/flow/pid_slice/views/pid_slice.lef
 HANDOFF_LEF_pid_top := build/flow/pid_top/views/pid_top.lef
+
+# views of the changed top, as views-top writes the base's
+# They are written from the final database as it stands, as the top's own checks of the change read
+# it, so that no rebuild of the layout is started.
+views-top-eco:
+	$(call top_views,$(ECO_OUT)/final,$(ECO_OUT)/views)
 
 # Libraries of a level at a corner: the standard cells that sign-off reads, the kit's macros and the
 # slice's view. Arguments: level, corner.
