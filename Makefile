@@ -839,7 +839,7 @@ check-clock-trunks-top-bad:
 # hand-off of both levels, from the routed databases and sign-off runs of make signoff
 # ---------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views handoff-reports handoff-sdc-bad views-top-eco
+.PHONY: handoff handoff-views handoff-reports handoff-sdc-bad handoff-open-bad views-top-eco
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := pid_slice pid_top
@@ -908,6 +908,38 @@ handoff-sdc-bad:
 	fi
 	grep "^sdc_check: pid_slice func slow setup .* FAIL$$" $(HANDOFF_BAD)/check.log
 	@echo "the SDC read-back rejected a clock 0.1 ns short, as it must"
+
+# The changed top's OPEN run must be refused on a copy of its report with cells_moved open too, on one
+# with the slack check failed, with a pending list whose cells_added row is not a fault of the command,
+# and with no pending list.
+HANDOFF_OPEN_BAD := build/handoff_open_bad
+HANDOFF_OPEN_REPORT := build/signoff/pid_top_eco/report.json
+
+handoff-open-bad:
+	rm -rf $(HANDOFF_OPEN_BAD)
+	mkdir -p $(HANDOFF_OPEN_BAD)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  item = next(item for item in report["checks"]["goals"]["items"] if item["name"] == "cells_moved"); \
+	  item.update(status="fail", text="1 (at most 0)"); json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	  $(HANDOFF_OPEN_REPORT) $(HANDOFF_OPEN_BAD)/moved.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["slack"]["status"] = "fail"; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(HANDOFF_OPEN_REPORT) $(HANDOFF_OPEN_BAD)/slack.json
+	sed 's/^\(pid_top_eco:goals:cells_added  *\)tool:/\1design:/' signoff/pending > $(HANDOFF_OPEN_BAD)/pending
+	test $$(diff signoff/pending $(HANDOFF_OPEN_BAD)/pending | grep -c '^>') -eq 1
+	set -e; for case in moved slack design missing; do \
+	  report=$(HANDOFF_OPEN_REPORT); pending=signoff/pending; \
+	  case $$case in \
+	    moved) report=$(HANDOFF_OPEN_BAD)/moved.json; expected="FAIL goals cells_moved: fail, 1 (at most 0), not in signoff/pending" ;; \
+	    slack) report=$(HANDOFF_OPEN_BAD)/slack.json; expected="FAIL slack is fail" ;; \
+	    design) pending=$(HANDOFF_OPEN_BAD)/pending; expected="FAIL goals cells_added: .*, its pending row is not a fault of the command" ;; \
+	    missing) pending=$(HANDOFF_OPEN_BAD)/missing; expected="FAIL .*No such file.*$(HANDOFF_OPEN_BAD)/missing" ;; \
+	  esac; \
+	  if python3 eco/signoff_open.py --report $$report --pending $$pending > $(HANDOFF_OPEN_BAD)/$$case.log 2>&1; then \
+	    cat $(HANDOFF_OPEN_BAD)/$$case.log; echo "the hand-off took the changed top's OPEN run in the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "$$expected" $(HANDOFF_OPEN_BAD)/$$case.log; \
+	done
+	@echo "the hand-off refused the changed top's OPEN run with an open item of the design, a failed check, a pending row not of the command and no pending list, as it must"
 
 # Standalone SDC of a level, mode and corner, read back alone against the sign-off run's slacks.
 # Arguments: level, mode, corner.
