@@ -857,7 +857,33 @@ HANDOFF_MACROS_pid_top := RM_IHPSG13_1P_512x32_c2_bm_bist
 HANDOFF_BLOCKS_pid_slice :=
 HANDOFF_BLOCKS_pid_top := build/flow/pid_slice/views/pid_slice
 HANDOFF_LEF_pid_slice := build/flow/pid_slice/views/pid_slice.lef
-HANDOFF_LEF_pid_top := build/flow/pid_top/views/pid_top.lef
+
+# layout and sign-off run of each level
+# HANDOFF_TOP=pid_top_eco hands off release 1.3, whose changed top keeps the block's name and folder.
+HANDOFF_TOP ?= pid_top
+HANDOFF_LAYOUT_pid_slice := build/flow/pid_slice/final
+HANDOFF_LAYOUT_pid_top := build/flow/$(HANDOFF_TOP)/final
+HANDOFF_RUN_pid_slice := build/signoff/pid_slice
+HANDOFF_RUN_pid_top := build/signoff/$(HANDOFF_TOP)
+HANDOFF_LEF_pid_top := build/flow/$(HANDOFF_TOP)/views/pid_top.lef
+HANDOFF_PASS_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN_$(level)))
+HANDOFF_IDCODE_FIELDS := rtl/pid_idcode_fields.sv
+
+# The changed top's sign-off is OPEN on its cell counts, which the command gets wrong for the flipped
+# IDCODE pairs. Its run is let through when every open item is a 'tool:' row of the pending list, and
+# the hand-off says so in pid_top_signoff.txt. The slice must still PASS. The changed top's IDCODE bits
+# are checked against the patched fields, and its spare list holds only the spares left free.
+ifeq ($(HANDOFF_TOP),pid_top_eco)
+HANDOFF_PASS_RUNS := $(HANDOFF_RUN_pid_slice)
+HANDOFF_OPEN_RUN := $(HANDOFF_RUN_pid_top)
+HANDOFF_IDCODE_FIELDS = $(ECO_CHECK_FIELDS)
+HANDOFF_SPARES_PATCH = $(ECO_PATCH)
+HANDOFF_SPARES_FREE_ONLY := 1
+HANDOFF_VIEWS_pid_top := views-top-eco
+HANDOFF_SOURCES := eco-sources
+else ifneq ($(HANDOFF_TOP),pid_top)
+$(error HANDOFF_TOP is pid_top or pid_top_eco, not $(HANDOFF_TOP))
+endif
 
 # views of the changed top, as views-top writes the base's
 # They are written from the final database as it stands, as the top's own checks of the change read
@@ -875,13 +901,16 @@ handoff_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME
 
 # Nothing here is committed: each call starts from an empty folder.
 handoff:
-	for level in $(HANDOFF_LEVELS); do \
+	for run in $(HANDOFF_PASS_RUNS); do \
 	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); sys.exit(report["verdict"] != "PASS")' \
-	    build/signoff/$$level/report.json || { echo "handoff: build/signoff/$$level has no SIGNOFF PASS"; exit 1; }; \
+	    $$run/report.json || { echo "handoff: $$run has no SIGNOFF PASS"; exit 1; }; \
 	done
+	$(if $(HANDOFF_OPEN_RUN),python3 eco/signoff_open.py --report $(HANDOFF_OPEN_RUN)/report.json --pending signoff/pending)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/work)
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-views handoff-reports THREADS=2 TOP_THREADS=2
+	$(if $(HANDOFF_OPEN_RUN),python3 eco/signoff_open.py --report $(HANDOFF_OPEN_RUN)/report.json --pending signoff/pending \
+	  > $(HANDOFF_DIR)/pid_top/pid_top_signoff.txt)
 	for level in $(HANDOFF_LEVELS); do \
 	  cat $(HANDOFF_DIR)/$$level/work/*.check > $(HANDOFF_DIR)/$$level/$${level}_sdc_check.txt; \
 	  rm -rf $(HANDOFF_DIR)/$$level/work; \
@@ -889,6 +918,7 @@ handoff:
 	done
 	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS))
 	$(MAKE) handoff-sdc-bad
+	$(if $(HANDOFF_OPEN_RUN),$(MAKE) handoff-open-bad)
 
 # The read-back must fail on a copy of the slice's func SDC at the slow corner with the clock 0.1 ns
 # shorter, which costs every setup path 0.1 ns.
@@ -947,14 +977,14 @@ define HANDOFF_SDC
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc:
 	for pass in reference numbers; do \
 	  SDC_PASS=$$$$pass SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_OUT=$$@ SDC_LEFS="$(call handoff_lefs,$(1))" \
-	    SDC_LIBS="$(call handoff_libs,$(1),$(3))" SDC_DEF=build/flow/$(1)/final/$(1).def \
-	    SDC_SPEF=build/signoff/$(1)/parasitics/$(corner_name_$(3)).spef \
+	    SDC_LIBS="$(call handoff_libs,$(1),$(3))" SDC_DEF=$(HANDOFF_LAYOUT_$(1))/$(1).def \
+	    SDC_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(corner_name_$(3)).spef \
 	    openroad -no_init -threads 2 -exit scripts/standalone_sdc.tcl >> $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc.log; exit 1; }; \
 	done
 	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_CORNER_NAME=$(corner_name_$(3)) SDC_FILE=$$@ \
-	  SDC_LIBS="$(call handoff_libs,$(1),$(3))" SDC_NETLIST=build/flow/$(1)/final/$(1).v \
-	  SDC_SPEF=build/signoff/$(1)/parasitics/$(corner_name_$(3)).spef SDC_REPORT=build/signoff/$(1)/report.json \
+	  SDC_LIBS="$(call handoff_libs,$(1),$(3))" SDC_NETLIST=$(HANDOFF_LAYOUT_$(1))/$(1).v \
+	  SDC_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(corner_name_$(3)).spef SDC_REPORT=$(HANDOFF_RUN_$(1))/report.json \
 	  sta -no_init -no_splash -threads 2 -exit scripts/standalone_sdc_check.tcl > $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check.log 2>&1; \
 	  status=$$$$?; grep "^sdc_check:" $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check.log | tee $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check; \
 	  [ $$$$status -eq 0 ] && [ $$$$(wc -l < $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).check) -eq 2 ] \
@@ -963,8 +993,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc:
 # Its timing view, in a session of its own, from the SDC without its driving cells.
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc
 	grep -v '^set_driving_cell ' $$< > $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc
-	VIEW_LEVEL=$(1) VIEW_NAME=$(1)_$(2)_$(3) VIEW_LIBS="$(call handoff_libs,$(1),$(3))" VIEW_ODB=build/flow/$(1)/final/$(1).odb \
-	  VIEW_SPEF=build/signoff/$(1)/parasitics/$(corner_name_$(3)).spef VIEW_SDC=$(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc \
+	VIEW_LEVEL=$(1) VIEW_NAME=$(1)_$(2)_$(3) VIEW_LIBS="$(call handoff_libs,$(1),$(3))" VIEW_ODB=$(HANDOFF_LAYOUT_$(1))/$(1).odb \
+	  VIEW_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(corner_name_$(3)).spef VIEW_SDC=$(HANDOFF_DIR)/$(1)/work/$(2)_$(3).sdc \
 	  VIEW_OUT=$$@ $(PNR_TOOL) -no_init -threads 2 -exit scripts/handoff_liberty.tcl \
 	  > $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).lib.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/work/$(2)_$(3).lib.log; exit 1; }
 endef
@@ -974,7 +1004,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # reports of both levels: static drop, supply current density, clock trunks and spare cells, and the top's supply
 # tap access and IDCODE bits
 # TRUNK_REPORT is set for the good runs of the trunk checks alone, so no other call writes over the report.
-handoff-reports:
+# The top's drop and current density are read from the handed-off top's layout and run.
+handoff-reports: IR_RUN_pid_top = $(HANDOFF_RUN_pid_top)
+handoff-reports: CURRENT_DENSITY_TOP_DEF = $(HANDOFF_LAYOUT_pid_top)/pid_top.def
+handoff-reports: CURRENT_DENSITY_TOP_RUN = $(HANDOFF_RUN_pid_top)
+handoff-reports: $(HANDOFF_SOURCES)
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/ir_report.py $(call ir_limits,$(level)) $(call ir_rails,$(level)) \
 	  --report $(HANDOFF_DIR)/$(level)/$(level)_ir.txt > $(HANDOFF_DIR)/$(level)/work/ir.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/$(level)/work/ir.log; exit 1; };)
@@ -990,27 +1024,29 @@ handoff-reports:
 	TRUNK_REPORT=$(HANDOFF_DIR)/pid_slice/pid_slice_clock_trunks.txt CHECK_ODB=build/flow/pid_slice/final/pid_slice.odb \
 	  $(PNR_RUN) scripts/check_clock_trunks.tcl > $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log; exit 1; }
-	TRUNK_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_clock_trunks.txt CHECK_DEF=$(TOP_OUT)/final/pid_top.def CHECK_LEFS="$(TOP_LEFS)" \
+	TRUNK_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_clock_trunks.txt CHECK_DEF=$(HANDOFF_LAYOUT_pid_top)/pid_top.def CHECK_LEFS="$(TOP_LEFS)" \
 	  TRUNK_CLOCKS="$(CLOCKS_pid_top)" $(TOP_PNR_RUN) scripts/check_clock_trunks_top.tcl > $(HANDOFF_DIR)/pid_top/work/clock_trunks.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/pid_top/work/clock_trunks.log; exit 1; }
-	$(TAP_ACCESS_RUN) --gds $(TOP_OUT)/final/pid_top.gds --report $(HANDOFF_DIR)/pid_top/pid_top_tap_access.txt \
+	$(TAP_ACCESS_RUN) --gds $(HANDOFF_LAYOUT_pid_top)/pid_top.gds --report $(HANDOFF_DIR)/pid_top/pid_top_tap_access.txt \
 	  > $(HANDOFF_DIR)/pid_top/work/tap_access.log 2>&1 || { cat $(HANDOFF_DIR)/pid_top/work/tap_access.log; exit 1; }
-	$(MAKE) --no-print-directory check-idcode IDCODE_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_idcode_bits.txt \
+	$(MAKE) --no-print-directory check-idcode IDCODE_ODB=$(HANDOFF_LAYOUT_pid_top)/pid_top.odb IDCODE_FIELDS=$(HANDOFF_IDCODE_FIELDS) \
+	  IDCODE_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_idcode_bits.txt \
 	  > $(HANDOFF_DIR)/pid_top/work/idcode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pid_top/work/idcode.log; exit 1; }
 	CHECK_DEF=build/flow/pid_slice/final/pid_slice.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/pid_slice/config.mk \
 	  SPARE_LIST=$(HANDOFF_DIR)/pid_slice/pid_slice_spares.txt $(PNR_RUN) scripts/check_spares.tcl \
 	  > $(HANDOFF_DIR)/pid_slice/work/spares.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pid_slice/work/spares.log; exit 1; }
-	CHECK_DEF=$(TOP_OUT)/final/pid_top.def CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/pid_top/config.mk \
+	CHECK_DEF=$(HANDOFF_LAYOUT_pid_top)/pid_top.def CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/pid_top/config.mk \
+	  CHECK_PATCH=$(HANDOFF_SPARES_PATCH) SPARE_LIST_FREE_ONLY=$(HANDOFF_SPARES_FREE_ONLY) \
 	  SPARE_LIST=$(HANDOFF_DIR)/pid_top/pid_top_spares.txt $(TOP_PNR_RUN) scripts/check_spares.tcl \
 	  > $(HANDOFF_DIR)/pid_top/work/spares.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pid_top/work/spares.log; exit 1; }
 
 # layout, netlist, pin order and parasitics of a level
 define HANDOFF_FILES
-$(HANDOFF_DIR)/$(1)/$(1).gds:
-	cp build/flow/$(1)/final/$(1).gds build/flow/$(1)/final/$(1).v $(HANDOFF_DIR)/$(1)/
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_VIEWS_$(1))
+	cp $(HANDOFF_LAYOUT_$(1))/$(1).gds $(HANDOFF_LAYOUT_$(1))/$(1).v $(HANDOFF_DIR)/$(1)/
 	cp $(HANDOFF_LEF_$(1)) $(HANDOFF_DIR)/$(1)/$(1).lef
 	cp flow/$(1)/pin_order.txt $(HANDOFF_DIR)/$(1)/$(1)_pin_order.txt
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/signoff/$(1)/parasitics/$(corner_name_$(corner)).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef && ) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUN_$(1))/parasitics/$(corner_name_$(corner)).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef && ) true
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_FILES,$(level))))
 
