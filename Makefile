@@ -905,11 +905,11 @@ handoff:
 	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); sys.exit(report["verdict"] != "PASS")' \
 	    $$run/report.json || { echo "handoff: $$run has no SIGNOFF PASS"; exit 1; }; \
 	done
-	$(if $(HANDOFF_OPEN_RUN),python3 eco/signoff_open.py --report $(HANDOFF_OPEN_RUN)/report.json --pending signoff/pending)
+	$(if $(HANDOFF_OPEN_RUN),python3 scripts/signoff_open.py --report $(HANDOFF_OPEN_RUN)/report.json --pending signoff/pending)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/work)
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-views handoff-reports THREADS=2 TOP_THREADS=2
-	$(if $(HANDOFF_OPEN_RUN),python3 eco/signoff_open.py --report $(HANDOFF_OPEN_RUN)/report.json --pending signoff/pending \
+	$(if $(HANDOFF_OPEN_RUN),python3 scripts/signoff_open.py --report $(HANDOFF_OPEN_RUN)/report.json --pending signoff/pending \
 	  > $(HANDOFF_DIR)/pid_top/pid_top_signoff.txt)
 	for level in $(HANDOFF_LEVELS); do \
 	  cat $(HANDOFF_DIR)/$$level/work/*.check > $(HANDOFF_DIR)/$$level/$${level}_sdc_check.txt; \
@@ -964,7 +964,7 @@ handoff-open-bad:
 	    design) pending=$(HANDOFF_OPEN_BAD)/pending; expected="FAIL goals cells_added: .*, its pending row is not a fault of the command" ;; \
 	    missing) pending=$(HANDOFF_OPEN_BAD)/missing; expected="FAIL .*No such file.*$(HANDOFF_OPEN_BAD)/missing" ;; \
 	  esac; \
-	  if python3 eco/signoff_open.py --report $$report --pending $$pending > $(HANDOFF_OPEN_BAD)/$$case.log 2>&1; then \
+	  if python3 scripts/signoff_open.py --report $$report --pending $$pending > $(HANDOFF_OPEN_BAD)/$$case.log 2>&1; then \
 	    cat $(HANDOFF_OPEN_BAD)/$$case.log; echo "the hand-off took the changed top's OPEN run in the $$case case"; exit 1; \
 	  fi; \
 	  grep -m1 "$$expected" $(HANDOFF_OPEN_BAD)/$$case.log; \
