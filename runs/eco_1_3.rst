@@ -260,7 +260,10 @@ Not done here
 -------------
 
 The base was a copy of release 1.2's release build, not a rebuild from this
-commit. No clean-checkout ``make signoff`` of the three levels, no
-``--release`` run and no hand-off of release 1.3 was made, and the hand-off
-targets still build ``pid_top``. A ``--release`` run of ``pid_top_eco`` cannot
-pass while the goals on cells added and removed stand open.
+commit. No clean-checkout ``make signoff`` of the three levels and no
+``--release`` run of release 1.3 was made. A ``--release`` run of
+``pid_top_eco`` cannot pass while the goals on cells added and removed stand
+open. ``make handoff HANDOFF_TOP=pid_top_eco`` built a hand-off from run
+``e2`` on the working build: release 1.2's slice files, and the changed top's
+views, whose 18 standalone SDC files read back every sign-off setup and hold
+figure to 0.1 ps, the IDCODE bit list of version 2 and the 1,252 free spares.
