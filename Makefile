@@ -472,13 +472,27 @@ model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
+# benches, coverage and mutants of both levels and of release 1.3's patched copy, side by side
+CI_CHECKS_pid_slice := lock,design,bench,coverage,mutants
+CI_CHECKS_pid_top := lock,design,bench,coverage,mutants
+CI_CHECKS_pid_top_eco := lock,design,bench,mutants
+CI_BENCHES := $(addprefix ci-bench-,pid_slice pid_top pid_top_eco)
+CI_BENCH_THREADS := 4
+
+.PHONY: ci-benches $(CI_BENCHES)
+ci-benches: $(CI_BENCHES)
+
+ci-bench-pid_top_eco: eco-sources
+
+$(CI_BENCHES): ci-bench-%:
+	mkdir -p build/ci
+	signoff run signoff/$*.toml --only $(CI_CHECKS_$*) --out build/ci/$* -j $(CI_BENCH_THREADS) > build/ci/$*.log 2>&1 \
+	  || { cat build/ci/$*.log; exit 1; }
+	cat build/ci/$*.log
+
 # continuous integration: model, benches and mutants, placement, equivalence, early sign-off, own checks
 ci: model
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/ci/$$level -j $(THREADS) || exit 1; \
-	done
-	$(MAKE) eco-sources
-	signoff run signoff/pid_top_eco.toml --only lock,design,bench,mutants --out build/ci/pid_top_eco -j $(THREADS)
+	$(MAKE) -j 3 ci-benches
 	$(MAKE) eco-bridge-sim
 	$(MAKE) eco-bridge-sim-bad
 	$(MAKE) place LEVEL=pid_slice
