@@ -147,5 +147,19 @@ $(ECO_FINAL_STAMP): $(ECO_STAMP)
 	echo "final: $$(( $$(date +%s) - $$(cat $(ECO_OUT)/final/start) )) s" | tee $(ECO_OUT)/final/runtime
 	touch $@
 
+# Pictures of the change: the patch's nets over the east column, in four panels from north to south.
+# doc/images/pid_top_eco_change_N.png are copies of these.
+ECO_PICTURE_DIR := $(ECO_OUT)/final/picture
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_STAMP)
+	rm -rf $(ECO_PICTURE_DIR)
+	mkdir -p $(ECO_PICTURE_DIR)
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_OUT)/final/pid_top.def PICTURE_NETS=$(ECO_OUT)/eco/nets.txt \
+	  PICTURE_PANELS=4 PICTURE_RESOLUTION=0.4 PICTURE_PNG=$(ECO_PICTURE_DIR)/pid_top_eco_change_%d.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -threads 2 eco/picture.tcl > $(ECO_PICTURE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_PICTURE_DIR)/picture.log; exit 1; }
+	grep "^picture:" $(ECO_PICTURE_DIR)/picture.log
+	test $$(ls $(ECO_PICTURE_DIR)/*.png | wc -l) -eq 4
+
 include eco/checks.mk
 include eco/digest.mk
