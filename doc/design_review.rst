@@ -460,7 +460,9 @@ and benches and sign-off's notes.
      - ``make eco-digest-check`` before the change's stage, seen failing on
        a base built with the IDCODE version changed in the RTL, on 13 of 93
        lines, since that rebuild drew the whole top anew
-       (``runs/base_digest.rst``), and on a moved cell (``eco-digest-bad``)
+       (``runs/base_digest.rst``), and on a moved cell (``eco-digest-bad``);
+       it passed on the base that release 1.3's ``make signoff`` rebuilt from
+       a clean checkout (run ``t45``)
    * - F2
      - A plain detailed route on the routed top also reroutes neighbouring
        nets and the clock trunks. The worst strict antenna net is 179.3
@@ -474,7 +476,8 @@ and benches and sign-off's notes.
        nets.
      - sign-off's nets_rerouted (49, the patch's 49), the strict antenna
        run (every class as in release 1.2, worst 179.3) and the trunk check
-       (173 nets on Metal4 and Metal5) on the changed layout (run ``e2``)
+       (173 nets on Metal4 and Metal5) on the changed layout (runs ``e2`` and,
+       from a clean checkout, ``e5``)
    * - F3
      - The lock does not cover the bench that signs off the change, so the
        new checks could be written by the RTL patch's author or weaken an
@@ -505,4 +508,4 @@ and benches and sign-off's notes.
        are timed at both corners before routing.
      - the change's paths timed on the unrouted and the routed layout (hold
        at least +0.182 and +0.193 ns), and sign-off's hold in every mode at
-       the fast corner, +0.102 ns as in release 1.2 (run ``e2``)
+       the fast corner, +0.102 ns as in release 1.2 (runs ``e2`` and ``e5``)

@@ -23,8 +23,13 @@ release runs reproduced the layouts and sign-off figures of the working
 build's runs ``r25`` and ``t40``
 (:doc:`Release 1.2 layouts <../runs/base_1_2>`).
 
-Release 1.3 is made and signed off on the working build but not released yet
-(run ``e2``, :doc:`Release 1.3 metal change <../runs/eco_1_3>`). It is
+Release 1.3 is commit ``75a394c``, built from a clean checkout (runs ``r28``
+and ``e5`` with the hand-off of ``e6``, :doc:`Release 1.3 <../runs/release_1_3>`;
+the change itself in :doc:`Release 1.3 metal change <../runs/eco_1_3>`). Its
+top's sign-off is SIGNOFF OPEN, not PASS: every check passes but two goals,
+cells added and removed, which the sign-off command miscounts on the flipped
+IDCODE pairs; the project's own count finds no cell added, removed, resized or
+moved. It is
 release 1.2's ``pid_slice`` with ``pid_top_eco``, release 1.2's top changed in
 metal alone. It adds CORE_STATUS.RESULT_STALL (bit 4 of 0x0100, sticky, write 1
 to clear; :doc:`interface`, APB register map) and captures IDCODE 0x25049001.
@@ -1120,8 +1125,10 @@ Release 1.3 is such a fix, made by ``make eco-layout`` from the patch list
 net held in place, takes the base's front-end fill and draws new metal fill,
 and compares the new GDS with the base's layer by layer. The spare read-back of the changed top
 (``make eco-spares``) lists each spare it took as used, with its function, and
-can list only the free ones, which is the list that release 1.3's hand-off is
-to carry. ``make handoff`` does not build release 1.3 yet.
+can list only the free ones, which is the list that release 1.3's hand-off
+carries. ``make handoff HANDOFF_TOP=pid_top_eco`` builds release 1.3's
+hand-off: the slice's files as release 1.2's, and the changed top's in
+``build/handoff/pid_top``, with 1,252 free spares listed.
 
 Hand-off
 --------

@@ -127,6 +127,31 @@ In ``shift`` the hold figures are the same. The routed clock arrives at the
 register at 2.032 ns (fast) and 4.317 ns (slow), with ``rdata_q[4]`` at 2.032
 and 4.316 and ``rdata_q[16]`` at 2.027 and 4.300.
 
+Picture
+-------
+
+The patch's 49 nets (green) over the changed top's east column, from the
+spares' box widened by 40 um, in four panels from north (left) to south
+(right), x 1,703.4 to 1,832.3 um, y 3,608.3 down to 772.7 um. The other nets
+are hidden; the rest is the column's cells as the layout viewer draws them. ``make eco-picture`` (``eco/picture.tcl``) writes them from the final
+DEF; the files in ``doc/images`` are copies of its output for run ``e5``,
+whose DEF is ``e2``'s.
+
+.. list-table::
+
+   * - .. image:: ../doc/images/pid_top_eco_change_0.png
+          :width: 160
+     - .. image:: ../doc/images/pid_top_eco_change_1.png
+          :width: 160
+     - .. image:: ../doc/images/pid_top_eco_change_2.png
+          :width: 160
+     - .. image:: ../doc/images/pid_top_eco_change_3.png
+          :width: 160
+   * - y 2,899 to 3,608 um
+     - y 2,191 to 2,899 um
+     - y 1,482 to 2,191 um
+     - y 773 to 1,482 um
+
 Masks
 -----
 
@@ -185,6 +210,11 @@ them under the frozen table's ``except`` does not change the counts. The two
 goals stand open in ``signoff/pending`` as a fault of the command, and
 ``make eco-cells`` stands in: 0 cells added, removed, resized or moved, with
 the four tie cells and five diodes listed as connected or freed.
+
+Run ``e4`` tried the two rows again on the ``e2`` layout with the same
+sign-off version (1.6d): ``signoff run signoff/pid_top_eco.toml --only frozen``
+passed frozen (6 of 6) and gave the same figures, 2 cells added, 2 removed, 0
+resized, 0 moved and 49 nets rerouted, so both rows stay.
 
 Sign-off
 --------
@@ -256,14 +286,10 @@ The worst setup path is release 1.2's, from the core reset synchronizer to
 wires in the column. Of the new nets only ``result_stall`` passes 50 in the
 strict antenna run, at 69.1 (class c).
 
-Not done here
--------------
+Release
+-------
 
-The base was a copy of release 1.2's release build, not a rebuild from this
-commit. No clean-checkout ``make signoff`` of the three levels and no
-``--release`` run of release 1.3 was made. A ``--release`` run of
-``pid_top_eco`` cannot pass while the goals on cells added and removed stand
-open. ``make handoff HANDOFF_TOP=pid_top_eco`` built a hand-off from run
-``e2`` on the working build: release 1.2's slice files, and the changed top's
-views, whose 18 standalone SDC files read back every sign-off setup and hold
-figure to 0.1 ps, the IDCODE bit list of version 2 and the 1,252 free spares.
+The base here was a copy of release 1.2's release build. Release 1.3 was
+then built from a clean checkout with an empty build folder (runs ``r28``,
+``t45``, ``e5`` and ``e6``, :doc:`release_1_3`): the rebuilt base matched the
+digest, and the changed top's DEF came out byte for byte as ``e2``'s.

@@ -580,3 +580,53 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`eco_1_3`
+   * - e4
+     - ``pid_top_eco``
+     - the two ``tool:`` rows tried again: ``--only frozen`` on the ``e2`` layout, sign-off 1.6d: frozen passed, cells added 2, removed 2, resized 0, moved 0, nets rerouted 49, as in ``e2``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`eco_1_3`
+   * - r28
+     - ``pid_slice``
+     - release 1.3: ``make signoff`` in a clean checkout of ``75a394c``, empty build folder, then ``signoff run --release``: SIGNOFF PASS in both runs, DEF equal to ``r27``'s byte for byte
+     - +0.941
+     - 0
+     - +0.115
+     - -
+     - 0
+     - 369,377
+     - :doc:`release_1_3`
+   * - t45
+     - ``pid_top``
+     - the base top of release 1.3, rebuilt by the same ``make signoff``: SIGNOFF PASS, DEF equal to ``t43``'s byte for byte, matched the committed digest
+     - +0.766
+     - 0
+     - +0.102
+     - -
+     - 0
+     - 224,365
+     - :doc:`release_1_3`
+   * - e5
+     - ``pid_top_eco``
+     - release 1.3's change on ``t45`` in the same ``make signoff``: SIGNOFF OPEN, 31 passed, open only the goals on cells added and removed; DEF equal to ``e2``'s byte for byte; own checks and their bad inputs pass; ``--release``: SIGNOFF FAIL on the same two goals alone, 31 passed
+     - +0.760
+     - 0
+     - +0.102
+     - -
+     - 0
+     - 224,365
+     - :doc:`release_1_3`
+   * - e6
+     - ``pid_top_eco``
+     - DRC of the ``e5`` GDS with the kit's extra rules (``make drc-extra-eco``): passed in 37 minutes; ``make handoff HANDOFF_TOP=pid_top_eco`` built from ``r28`` and ``e5``
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_1_3`
