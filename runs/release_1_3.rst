@@ -9,7 +9,8 @@ levels and every own check), then ``signoff run --release`` on ``pid_slice``
 and on ``pid_top_eco``, ``make handoff HANDOFF_TOP=pid_top_eco``, ``make
 drc-extra-eco`` and ``signoff run --record`` on ``pid_top_eco``. The slice is
 run ``r28``, the base top ``t45``, the change ``e5``, and the extra DRC and the
-hand-off ``e6``. Later commits change records and docs only.
+hand-off ``e6``. Later commits change records and docs, and add ``make
+eco-picture``, which draws the change.
 
 ``make signoff`` ran at eight threads. The release runs started beside it, at
 six threads, once each level's sign-off was done; the extra DRC ran at four,
