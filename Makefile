@@ -290,8 +290,6 @@ signoff:
 	$(MAKE) views-top
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-layout eco-synth
-	signoff run signoff/pid_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -j $(SIGNOFF_CHECK_JOBS) signoff-checks THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
 	$(MAKE) -j $(SIGNOFF_CHECK_JOBS) signoff-checks-bad THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
 
@@ -301,11 +299,11 @@ SIGNOFF_CHECK_JOBS := 3
 SIGNOFF_CHECK_THREADS := 4
 SIGNOFF_CHECKS := check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
   scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top \
-  antenna-ratios-slice antenna-ratios-top eco-checks eco-bridge-sim
+  antenna-ratios-slice antenna-ratios-top bridge-sim tap-version
 SIGNOFF_CHECKS_BAD := check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
   ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
   antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad \
-  eco-checks-bad eco-digest-bad eco-gds-compare-bad eco-bridge-sim-bad
+  eco-cells-bad eco-digest-bad eco-gds-compare-bad bridge-sim-bad tap-version-bad
 
 .PHONY: signoff-checks signoff-checks-bad
 signoff-checks: $(SIGNOFF_CHECKS)
@@ -318,12 +316,29 @@ drc-extra-top:
 	grep -q '^extra_rules = true$$' build/pid_top_extra.toml
 	signoff run build/pid_top_extra.toml --only drc --out build/signoff_top_drc_extra -j $(THREADS)
 
-# the same on the changed top's GDS
-drc-extra-eco:
-	mkdir -p build
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pid_top_eco.toml > build/pid_top_eco_extra.toml
-	grep -q '^extra_rules = true$$' build/pid_top_eco_extra.toml
-	signoff run build/pid_top_eco_extra.toml --only drc --out build/signoff_eco_drc_extra -j $(THREADS)
+# rtl/ and tb/ against release 1.3's patched copies, from that release's commit in the clone's history
+.PHONY: revision-3-diff
+revision-3-diff:
+	scripts/revision_3_diff.sh
+
+# Power, drop and current density of the same layouts over the whole workload run, with the window left
+# out, as releases 1.0 to 1.3 gave them. The top counts each slice with the slice's whole run.
+WHOLE_RUN_OUT := build/signoff_whole
+.PHONY: whole-run
+whole-run:
+	rm -rf $(WHOLE_RUN_OUT)
+	mkdir -p $(WHOLE_RUN_OUT)
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' signoff/pid_slice.toml > $(WHOLE_RUN_OUT)/pid_slice.toml
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' -e 's|^name = "pid_slice"$$|&\nreport = "$(WHOLE_RUN_OUT)/pid_slice/report.json"|' \
+	  signoff/pid_top.toml > $(WHOLE_RUN_OUT)/pid_top.toml
+	! grep -qE '^(from|to)_ns' $(WHOLE_RUN_OUT)/pid_slice.toml $(WHOLE_RUN_OUT)/pid_top.toml
+	grep -q '^report = "$(WHOLE_RUN_OUT)/pid_slice/report.json"$$' $(WHOLE_RUN_OUT)/pid_top.toml
+	signoff run $(WHOLE_RUN_OUT)/pid_slice.toml --only power,ir --out $(WHOLE_RUN_OUT)/pid_slice -j $(THREADS)
+	signoff run $(WHOLE_RUN_OUT)/pid_top.toml --only power,ir --out $(WHOLE_RUN_OUT)/pid_top -j $(THREADS)
+	$(MAKE) --no-print-directory ir-report IR_RUN_pid_slice=$(WHOLE_RUN_OUT)/pid_slice IR_RUN_pid_top=$(WHOLE_RUN_OUT)/pid_top \
+	  IR_OUT=$(WHOLE_RUN_OUT)/checks/ir
+	$(MAKE) --no-print-directory current-density current-density-top CURRENT_DENSITY_RUN=$(WHOLE_RUN_OUT)/pid_slice \
+	  CURRENT_DENSITY_TOP_RUN=$(WHOLE_RUN_OUT)/pid_top CURRENT_DENSITY_OUT=$(WHOLE_RUN_OUT)/checks/current_density
 
 # equivalence of the placed slice with its RTL
 EQUIV_DIR := build/flow/pid_slice/equivalence
@@ -475,14 +490,11 @@ model:
 # benches, coverage and mutants of both levels and of release 1.3's patched copy, side by side
 CI_CHECKS_pid_slice := lock,design,bench,coverage,mutants
 CI_CHECKS_pid_top := lock,design,bench,coverage,mutants
-CI_CHECKS_pid_top_eco := lock,design,bench,mutants
-CI_BENCHES := $(addprefix ci-bench-,pid_slice pid_top pid_top_eco)
-CI_BENCH_THREADS := 4
+CI_BENCHES := $(addprefix ci-bench-,pid_slice pid_top)
+CI_BENCH_THREADS := 6
 
 .PHONY: ci-benches $(CI_BENCHES)
 ci-benches: $(CI_BENCHES)
-
-ci-bench-pid_top_eco: eco-sources
 
 $(CI_BENCHES): ci-bench-%:
 	mkdir -p build/ci
@@ -492,9 +504,11 @@ $(CI_BENCHES): ci-bench-%:
 
 # continuous integration: model, benches and mutants, placement, equivalence, early sign-off, own checks
 ci: model
-	$(MAKE) -j 3 ci-benches
-	$(MAKE) eco-bridge-sim
-	$(MAKE) eco-bridge-sim-bad
+	$(MAKE) -j 2 ci-benches
+	$(MAKE) bridge-sim
+	$(MAKE) bridge-sim-bad
+	$(MAKE) tap-version
+	$(MAKE) tap-version-bad
 	$(MAKE) place LEVEL=pid_slice
 	$(MAKE) check-floorplan LEVEL=pid_slice
 	$(MAKE) check-floorplan-bad
@@ -873,7 +887,9 @@ HANDOFF_BLOCKS_pid_top := build/flow/pid_slice/views/pid_slice
 HANDOFF_LEF_pid_slice := build/flow/pid_slice/views/pid_slice.lef
 
 # layout and sign-off run of each level
-# HANDOFF_TOP=pid_top_eco hands off release 1.3, whose changed top keeps the block's name and folder.
+# HANDOFF_TOP=pid_top_eco hands off a metal change of the top (ECO_CHANGE), whose changed top keeps the
+# block's name and folder. Its sign-off configuration comes with the change (release 1.3's is in
+# eco/release_1_3).
 HANDOFF_TOP ?= pid_top
 HANDOFF_LAYOUT_pid_slice := build/flow/pid_slice/final
 HANDOFF_LAYOUT_pid_top := build/flow/$(HANDOFF_TOP)/final
@@ -1068,4 +1084,5 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
 
 include eco/eco.mk
-include tests/eco_bridge/eco_bridge.mk
+include tests/bridge_stall/bridge_stall.mk
+include tests/tap_version/tap_version.mk

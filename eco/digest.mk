@@ -1,7 +1,9 @@
 # Base digest and metal-only GDS comparison
 
 DIGEST_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DIGEST_FILE := eco/base_digest.txt
+# The digest of revision 3's base is written when that base is released. A change may name the digest
+# of its own base.
+DIGEST_FILE ?= eco/base_digest.txt
 DIGEST_BUILD ?= build
 DIGEST_RUN = $(DIGEST_PYTHON) scripts/base_digest.py
 DIGEST_INPUTS := $(foreach level,pid_slice pid_top,flow/$(level)/final/$(level).gds flow/$(level)/final/$(level).def)
@@ -31,20 +33,25 @@ define digest_root
 endef
 
 # Run the check on a folder that must fail on one line alone; arguments: folder, line's key, what changed.
-# The other lines must still pass, so this needs the base itself in DIGEST_BUILD.
+# It checks against a digest that eco-digest-bad writes from DIGEST_BUILD itself, so the other lines pass.
+DIGEST_SELF := $(DIGEST_BAD)/digest.txt
 define digest_must_fail
-	if $(DIGEST_RUN) --build-root $(1) --check $(DIGEST_FILE) > $(1).log 2>&1; then \
+	if $(DIGEST_RUN) --build-root $(1) --check $(DIGEST_SELF) > $(1).log 2>&1; then \
 	  echo "eco-digest-check passed $(3)"; exit 1; \
 	fi
 	grep "^differs: $(2):" $(1).log
 	test $$(grep -c "^differs:" $(1).log) -eq 1 || { grep "^differs:" $(1).log; \
-	  echo "eco-digest-check found more than $(3): is DIGEST_BUILD the base?"; exit 1; }
+	  echo "eco-digest-check found more than $(3)"; exit 1; }
 	@echo "eco-digest-check rejected $(3), as it must"
 endef
 
-# The check must fail on the top's DEF with one cell moved east by a site, and on the top's GDS
-# rewritten with one Metal3 shape moved east by 10 nm.
+# The check must pass the build against its own digest, and fail on the top's DEF with one cell moved
+# east by a site and on the top's GDS rewritten with one Metal3 shape moved east by 10 nm.
 eco-digest-bad:
+	rm -rf $(DIGEST_BAD)
+	mkdir -p $(DIGEST_BAD)
+	$(DIGEST_RUN) --build-root $(DIGEST_BUILD) --write $(DIGEST_SELF)
+	$(DIGEST_RUN) --build-root $(DIGEST_BUILD) --check $(DIGEST_SELF) | tail -1
 	$(call digest_root,$(DIGEST_BAD)/def,flow/pid_top/final/pid_top.def)
 	awk '/^COMPONENTS / { components = 1 } /^END COMPONENTS/ { components = 0 } \
 	  components && !moved && $$1 == "-" && $$4 == "+" && $$5 == "PLACED" && $$6 == "(" { $$7 += 480; moved = 1 } \

@@ -1,7 +1,15 @@
-# Release 1.3: a metal-only change on release 1.2's top
+# Metal-only change of the top
 
+# A change is a folder that holds its RTL patch (rtl.patch), its bench patch (bench.patch, if any), its
+# list of cells and connections (metal_patch.txt) and its settings (change.mk). Release 1.3's change is
+# eco/release_1_3, which applies to release 1.2's base at release 1.3's commit and not to this tree.
+ECO_CHANGE ?=
+ifneq ($(ECO_CHANGE),)
+include $(ECO_CHANGE)/change.mk
+endif
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := $(if $(ECO_CHANGE),$(ECO_CHANGE)/rtl.patch $(wildcard $(ECO_CHANGE)/bench.patch))
+ECO_NO_CHANGE = { echo "eco: no change given: set ECO_CHANGE to the folder of a metal change"; exit 1; }
 ECO_SOURCES_STAMP := $(ECO_SRC)/.stamp-$(call hash_of,eco/eco.mk $(ECO_PATCHES) designs/pid_top.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh))
 
 .PHONY: eco-sources
@@ -12,6 +20,7 @@ ECO_SOURCES_STAMP := $(ECO_SRC)/.stamp-$(call hash_of,eco/eco.mk $(ECO_PATCHES) 
 eco-sources: $(ECO_SOURCES_STAMP)
 
 $(ECO_SOURCES_STAMP): $(ECO_PATCHES)
+	@test -n "$(ECO_CHANGE)" || $(ECO_NO_CHANGE)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/designs
 	cp -r rtl tb $(ECO_SRC)/
@@ -51,7 +60,7 @@ $(ECO_SYNTH_STAMP):
 # Only the patch's nets are routed; the base's final DEF keeps every other net's wiring.
 ECO_VARIANT := eco
 ECO_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/pid_top/$(ECO_VARIANT)
-ECO_PATCH := eco/metal_patch.txt
+ECO_PATCH := $(if $(ECO_CHANGE),$(ECO_CHANGE)/metal_patch.txt)
 ECO_STAGE_FILES := $(ECO_PATCH) scripts/eco_patch.tcl scripts/eco_route.tcl scripts/eco_paths.tcl scripts/eco_splice.py \
   scripts/eco_flags.tcl scripts/eco_database.tcl flow/pid_top/fastroute.tcl
 ECO_FINAL_FILES := scripts/eco_front_fill.py scripts/fill.py scripts/eco_paths.tcl
@@ -59,14 +68,6 @@ ECO_STAMP := $(ECO_OUT)/eco/.stamp-$(call top_hash,$(TOP_FINAL_STAMP),$(ECO_STAG
 ECO_FINAL_STAMP := $(ECO_OUT)/final/.stamp-$(call top_hash,$(ECO_STAMP),$(ECO_FINAL_FILES))
 ECO_LAYER_SETTINGS := $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SPARE_PREFIX,\
   $(name)=$(call config_value,flow/pid_top/config.mk,$(name)))
-
-# The new register joins the clk chain of scan_in[8], so that chain is one longer.
-ECO_SCAN_CHAIN := 8
-
-# ends of the new paths, and the clock pins of the new register and its chain neighbours
-ECO_ENDS := spare_19_sdfrbp_1_0/D spare_19_sdfrbp_1_0/SCD spare_19_sdfrbp_1_0/RESET_B \
-  u_bridge_core.rdata_q\[4\]$$_DFFE_PN0P_/D u_bridge_core.rdata_q\[4\]$$_DFFE_PN0P_/SCD
-ECO_CLOCK_PINS := spare_19_sdfrbp_1_0/CLK u_bridge_core.rdata_q\[4\]$$_DFFE_PN0P_/CLK u_bridge_core.rdata_q\[16\]$$_DFFE_PN0P_/CLK
 
 # Time the change's paths in every mode at both corners; arguments: DEF, wires (placement or extract), log stem.
 define eco_paths
@@ -88,6 +89,7 @@ eco-stage: $(ECO_STAMP)
 eco-final-stage: $(ECO_FINAL_STAMP)
 
 $(ECO_STAMP): $(TOP_FINAL_STAMP)
+	@test -n "$(ECO_CHANGE)" || $(ECO_NO_CHANGE)
 	rm -rf $(ECO_OUT)/eco $(ECO_OUT)/final $(ECO_RESULTS)
 	mkdir -p $(ECO_OUT)/eco $(ECO_RESULTS)
 	date +%s > $(ECO_OUT)/eco/start
@@ -110,9 +112,10 @@ $(ECO_STAMP): $(TOP_FINAL_STAMP)
 	  $(TOP_PNR_RUN) scripts/eco_database.tcl > $(ECO_OUT)/eco/database.log 2>&1 || { tail -20 $(ECO_OUT)/eco/database.log; exit 1; }
 	grep -hE "^eco (flags|database):" $(ECO_OUT)/eco/flags.log $(ECO_OUT)/eco/database.log
 	cp $(TOP_OUT)/final/pid_top.sdc $(ECO_RESULTS)/5_route.sdc
-	awk '$$1 == "chain" && $$2 == $(ECO_SCAN_CHAIN) { $$5 += 1; grown = 1 } { print } END { exit !grown }' \
-	  $(TOP_PLACE)/scan_chains.txt > $(ECO_OUT)/eco/scan_chains.txt
-	grep "^chain $(ECO_SCAN_CHAIN) " $(ECO_OUT)/eco/scan_chains.txt
+	awk -v chains="$(ECO_SCAN_CHAINS)" 'BEGIN { count = split(chains, grown) } \
+	  $$1 == "chain" { for (i in grown) if ($$2 == grown[i]) { $$5 += 1; found++ } } { print } \
+	  END { exit found != count }' $(TOP_PLACE)/scan_chains.txt > $(ECO_OUT)/eco/scan_chains.txt
+	for chain in $(ECO_SCAN_CHAINS); do grep "^chain $$chain " $(ECO_OUT)/eco/scan_chains.txt || exit 1; done
 	echo "eco: $$(( $$(date +%s) - $$(cat $(ECO_OUT)/eco/start) )) s" | tee $(ECO_OUT)/eco/runtime
 	touch $@
 

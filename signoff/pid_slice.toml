@@ -14,6 +14,12 @@ gds = "build/flow/pid_slice/final/pid_slice.gds"
 [decks]
 density = false
 
+# The slice bench's workload run gives the activity, over its steady state alone, as at the top.
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pid_slice/func.sdc"]

@@ -20,9 +20,13 @@ extra_rules = false
 density = true
 
 # The supply taps, written with the floorplan into the included file, are the power sources. The
-# top bench's workload run gives the activity.
+# top bench's workload run gives the activity, over its steady state alone: from the time at which
+# every line fills one bank while the other is processed to the end of the last full fill. The bench
+# prints both times.
 [power]
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = ["signoff/pid_top_eco.limits.toml", "signoff/pid_top.taps.toml"]
+include = ["eco/release_1_3/pid_top_eco.limits.toml", "signoff/pid_top.taps.toml"]
 
 # The patched copy of the RTL and the bench that make eco-sources writes
 design = "build/eco/src/designs/pid_top.json"

@@ -76,7 +76,7 @@ module pid_bridge_core_stall_tb;
       passed++;
     end else begin
       failed++;
-      $error("eco_bridge: %s", text);
+      $error("bridge_stall: %s", text);
     end
   endtask
 
@@ -149,12 +149,12 @@ module pid_bridge_core_stall_tb;
     #2 rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
-    $display("eco_bridge: reset state");
+    $display("bridge_stall: reset state");
     read_status(status);
     check(status[ENSEMBLE_ERROR] === 1'b0 && status[RESULT_STALL] === 1'b0 && status[ENABLED] === 1'b1,
           $sformatf("CORE_STATUS %h after reset", status));
 
-    $display("eco_bridge: each bit set and cleared alone");
+    $display("bridge_stall: each bit set and cleared alone");
     pulse(1'b0, 1'b1);
     expect_bits(1'b0, 1'b1, "after a result_stall pulse");
     write_status(32'h0000_0002);
@@ -180,7 +180,7 @@ module pid_bridge_core_stall_tb;
       repeat (LAST_OFFSET + 2) @(posedge clk);
       read_status(status);
       stall_at[offset - FIRST_OFFSET] = status[RESULT_STALL];
-      $display("eco_bridge: pulse %0d cycles after the request rose: ENSEMBLE_ERROR %b RESULT_STALL %b",
+      $display("bridge_stall: pulse %0d cycles after the request rose: ENSEMBLE_ERROR %b RESULT_STALL %b",
                pulse_cycle - raised, status[ENSEMBLE_ERROR], status[RESULT_STALL]);
       check(status[ENSEMBLE_ERROR] === status[RESULT_STALL],
             $sformatf("pulse %0d cycles after the request: ENSEMBLE_ERROR %b but RESULT_STALL %b",
@@ -202,17 +202,17 @@ module pid_bridge_core_stall_tb;
                                                         $size(stall_at)));
     check(steps == 1 && stall_at[0] === 1'b0, "RESULT_STALL does not step once from 0 to 1 across the sweep");
 
-    $display("eco_bridge: %0d passed, %0d failed", passed, failed);
+    $display("bridge_stall: %0d passed, %0d failed", passed, failed);
     if (failed == 0)
-      $display("ECO_BRIDGE PASS");
+      $display("BRIDGE_STALL PASS");
     else
-      $display("ECO_BRIDGE FAIL");
+      $display("BRIDGE_STALL FAIL");
     $finish;
   end
 
   initial begin
     #100000;
-    $error("eco_bridge: watchdog after 100 us");
+    $error("bridge_stall: watchdog after 100 us");
     $finish;
   end
 

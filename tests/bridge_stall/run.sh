@@ -3,9 +3,9 @@
 
 set -uo pipefail
 
-bridge=build/eco/src/rtl/pid_bridge_core.sv
-out=build/eco/bridge
-time_limit=${ECO_BRIDGE_TIMEOUT:-300}
+bridge=rtl/pid_bridge_core.sv
+out=build/checks/bridge_stall
+time_limit=${BRIDGE_STALL_TIMEOUT:-300}
 top=pid_bridge_core_stall_tb
 
 while [ $# -gt 0 ]; do
@@ -18,21 +18,21 @@ done
 
 case $out in
   build/*) ;;
-  *) echo "eco_bridge: the output folder must lie under build" >&2; exit 2 ;;
+  *) echo "bridge_stall: the output folder must lie under build" >&2; exit 2 ;;
 esac
-[ -f designs/pid_top.json ] || { echo "eco_bridge: run from the repository root" >&2; exit 2; }
-[ -f "$bridge" ] || { echo "eco_bridge: FAIL $bridge is missing"; exit 1; }
+[ -f designs/pid_top.json ] || { echo "bridge_stall: run from the repository root" >&2; exit 2; }
+[ -f "$bridge" ] || { echo "bridge_stall: FAIL $bridge is missing"; exit 1; }
 mkdir -p $out
 
 # list the sources
 list=$out/files.f
 log=$out/sim.log
-printf '%s\n' "$bridge" tests/eco_bridge/$top.sv > $list
-echo "eco_bridge: simulating $bridge, log $log"
+printf '%s\n' "$bridge" tests/bridge_stall/$top.sv > $list
+echo "bridge_stall: simulating $bridge, log $log"
 
 # run the bench and show its progress
 start=$(date +%s)
-timeout $time_limit tools/simulate.sh $top $list > >(tee $log | grep --line-buffered -E "eco_bridge|ERROR|Error|error") 2>&1
+timeout $time_limit tools/simulate.sh $top $list > >(tee $log | grep --line-buffered -E "bridge_stall|ERROR|Error|error") 2>&1
 status=$?
 wait
 seconds=$(( $(date +%s) - start ))
@@ -41,12 +41,12 @@ if [ $status -eq 124 ]; then
   verdict="FAIL (timed out after $time_limit s)"
 elif [ $status -ne 0 ]; then
   verdict="FAIL (exit $status)"
-elif ! grep -q "^ECO_BRIDGE PASS" $log; then
+elif ! grep -q "^BRIDGE_STALL PASS" $log; then
   verdict="FAIL (no pass line)"
-elif ! grep -qE "^eco_bridge: [1-9][0-9]* passed, 0 failed" $log; then
+elif ! grep -qE "^bridge_stall: [1-9][0-9]* passed, 0 failed" $log; then
   verdict="FAIL (no count of passed checks)"
 else
   verdict=PASS
 fi
-echo "eco_bridge: $verdict in $seconds s"
+echo "bridge_stall: $verdict in $seconds s"
 [ "$verdict" = PASS ]
