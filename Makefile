@@ -1086,3 +1086,4 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level
 include eco/eco.mk
 include tests/bridge_stall/bridge_stall.mk
 include tests/tap_version/tap_version.mk
+include power/power.mk
