@@ -51,3 +51,10 @@ EQUIV_KEYS_test_mode := control_rule: off
 
 # Bound the tree's skew: without a limit the tree builder spends skew on the data paths.
 CTS_TOOL_ARGS := -max_skew 0.15
+
+# Lines of the tree builder's and hold repair's logs that the power breakdown reads: a warning, a note
+# that the tree kept to the narrow buffers' families (CTS-0934) or that those families lengthened it
+# (CTS-0946), and a repair's count of inserted hold buffers.
+TREE_LOG_WARNING := \[WARNING CTS-[0-9]+\]
+TREE_LOG_NARROW := CTS-09(34|46)
+HOLD_LOG_INSERTED := Inserted ([0-9]+) hold buffers
