@@ -13,9 +13,6 @@ import time
 
 SPARE = re.compile(r"^spare_")
 HOLD = re.compile(r"^hold\d+$")
-HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
-TREE_WARNING = re.compile(r"\[WARNING CTS-\d+\]")
-NARROW = re.compile(r"famil|narrow|_1\b")
 ENABLE_PIN = "GATE"
 GATE_OUTPUT_PIN = "GCLK"
 
@@ -469,6 +466,10 @@ def main():
     parser.add_argument("--units", required=True)
     parser.add_argument("--block", action="append", default=[], help="MASTER=RUN of a hardened block")
     parser.add_argument("--tree-log", required=True)
+    parser.add_argument("--tree-warning", required=True, help="pattern of a warning line in the tree builder's log")
+    parser.add_argument("--narrow", required=True, help="pattern of a tree builder's line on narrow cells")
+    parser.add_argument("--hold-inserted", required=True,
+                        help="pattern of a hold repair's count of inserted buffers, the count as its group")
     parser.add_argument("--hold-log", action="append", default=[])
     parser.add_argument("--corner", action="append", default=[], help="NAME=LATENCY_FILE")
     parser.add_argument("--margin", type=float, required=True, help="percent")
@@ -476,6 +477,9 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--cells", required=True)
     options = parser.parse_args()
+    tree_warning = re.compile(options.tree_warning)
+    narrow_note = re.compile(options.narrow)
+    hold_inserted = re.compile(options.hold_inserted)
     started = time.time()
 
     # read sign-off's figure and the activity
@@ -581,7 +585,7 @@ def main():
     logged = 0
     for path in options.hold_log:
         with open(need(path)) as file:
-            logged += sum(int(match.group(1)) for match in HOLD_LOG.finditer(file.read()))
+            logged += sum(int(match.group(1)) for match in hold_inserted.finditer(file.read()))
     hold_by_clock = collections.defaultdict(collections.Counter)
     for name in hold_cells:
         hold_by_clock[hold_clock(design, name, register_clock, design.output_nets)][design.cells[name]["master"]] += 1
@@ -597,9 +601,9 @@ def main():
     warnings = []
     with open(need(options.tree_log)) as file:
         for line in file:
-            if TREE_WARNING.search(line) or ("CTS-" in line and NARROW.search(line)):
+            if tree_warning.search(line) or narrow_note.search(line):
                 warnings.append(line.strip())
-    narrow = [line for line in warnings if NARROW.search(line)]
+    narrow = [line for line in warnings if narrow_note.search(line)]
     progress(f"the tree builder's log holds {len(warnings)} warnings, {len(narrow)} of them on narrow cells")
 
     # measure the clock gating
@@ -845,15 +849,16 @@ def write_report(options, summary, groups, units, design, block_power):
             add(table(["Hold buffer cell", "Count"],
                       [[master, count] for master, count in sorted(holds.items(), key=lambda item: (-item[1], item[0]))]), "")
     if summary["tree_warnings"]:
-        add(f"The tree builder's log (``{options.tree_log}``) holds these warnings:", "")
+        add(f"The tree builder's log (``{options.tree_log}``) holds these warnings and notes:", "")
         add(*[f"- ``{line}``" for line in summary["tree_warnings"]], "")
     else:
         add(f"The tree builder's log (``{options.tree_log}``) holds no warning.", "")
     if summary["narrow_cell_warnings"]:
-        add(f"{len(summary['narrow_cell_warnings'])} of them are on narrow cells.", "")
+        add(f"{len(summary['narrow_cell_warnings'])} of them say that the tree kept to the narrow buffers' families "
+            "or that those families lengthened it.", "")
     else:
-        add("None of them is on narrow cells (a warning that names cell families, narrow cells or a cell of "
-            "drive strength 1).", "")
+        add("None of them is a note that the tree kept to the narrow buffers' families or that those families "
+            "lengthened it.", "")
 
     heading("Clock gating", "-")
     rows = []

@@ -63,6 +63,7 @@ power-breakdown:
 	grep -q "^latency: done" $(POWER_OUT)/work/latency_slow.log
 	python3 power/breakdown.py --level $(LEVEL) --run $(POWER_RUN) --work $(POWER_OUT)/work --units power/units.tsv \
 	  $(addprefix --block ,$(POWER_BLOCKS_$(LEVEL))) --tree-log $(POWER_TREE_LOG) \
+	  --tree-warning '$(TREE_LOG_WARNING)' --narrow '$(TREE_LOG_NARROW)' --hold-inserted '$(HOLD_LOG_INSERTED)' \
 	  $(addprefix --hold-log ,$(POWER_HOLD_LOGS_$(LEVEL))) \
 	  --corner typ=$(POWER_OUT)/work/latency_typ.tsv --corner slow=$(POWER_OUT)/work/latency_slow.tsv \
 	  --margin $(POWER_MARGIN) --report $(POWER_OUT)/power_breakdown.rst --summary $(POWER_OUT)/summary.json \
