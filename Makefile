@@ -322,19 +322,25 @@ revision-3-diff:
 	scripts/revision_3_diff.sh
 
 # Power, drop and current density of the same layouts over the whole workload run, with the window left
-# out, as releases 1.0 to 1.3 gave them. The top counts each slice with the slice's whole run.
+# out, as releases 1.0 to 1.3 gave them. The top counts each slice with the slice's whole-run power.
 WHOLE_RUN_OUT := build/signoff_whole
 .PHONY: whole-run
 whole-run:
 	rm -rf $(WHOLE_RUN_OUT)
 	mkdir -p $(WHOLE_RUN_OUT)
 	sed -e '/^from_ns = /d' -e '/^to_ns = /d' signoff/pid_slice.toml > $(WHOLE_RUN_OUT)/pid_slice.toml
-	sed -e '/^from_ns = /d' -e '/^to_ns = /d' -e 's|^name = "pid_slice"$$|&\nreport = "$(WHOLE_RUN_OUT)/pid_slice/report.json"|' \
-	  signoff/pid_top.toml > $(WHOLE_RUN_OUT)/pid_top.toml
-	! grep -qE '^(from|to)_ns' $(WHOLE_RUN_OUT)/pid_slice.toml $(WHOLE_RUN_OUT)/pid_top.toml
-	grep -q '^report = "$(WHOLE_RUN_OUT)/pid_slice/report.json"$$' $(WHOLE_RUN_OUT)/pid_top.toml
+	! grep -qE '^(from|to)_ns' $(WHOLE_RUN_OUT)/pid_slice.toml
 	signoff run $(WHOLE_RUN_OUT)/pid_slice.toml --only power,ir --out $(WHOLE_RUN_OUT)/pid_slice -j $(THREADS)
+	slice_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(WHOLE_RUN_OUT)/pid_slice/report.json) && \
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' -e "s|^\[power\]$$|&\nmacro_mw.pid_slice = $$slice_mw|" \
+	  signoff/pid_top.toml > $(WHOLE_RUN_OUT)/pid_top.toml
+	! grep -qE '^(from|to)_ns' $(WHOLE_RUN_OUT)/pid_top.toml
+	grep '^macro_mw.pid_slice = [0-9.]*$$' $(WHOLE_RUN_OUT)/pid_top.toml
 	signoff run $(WHOLE_RUN_OUT)/pid_top.toml --only power,ir --out $(WHOLE_RUN_OUT)/pid_top -j $(THREADS)
+	python3 -c 'import json, sys; top, slice = (json.load(open(name))["figures"]["power_mw"] for name in sys.argv[1:]); \
+	  print(f"whole-run: top {top:.2f} mW with each slice at {slice:.2f} mW"); sys.exit(top <= 4 * slice)' \
+	  $(WHOLE_RUN_OUT)/pid_top/report.json $(WHOLE_RUN_OUT)/pid_slice/report.json
 	$(MAKE) --no-print-directory ir-report IR_RUN_pid_slice=$(WHOLE_RUN_OUT)/pid_slice IR_RUN_pid_top=$(WHOLE_RUN_OUT)/pid_top \
 	  IR_OUT=$(WHOLE_RUN_OUT)/checks/ir
 	$(MAKE) --no-print-directory current-density current-density-top CURRENT_DENSITY_RUN=$(WHOLE_RUN_OUT)/pid_slice \

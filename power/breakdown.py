@@ -644,15 +644,31 @@ def main():
     gate_rows.sort(key=lambda row: (-row["registers"], row["gate"]))
     progress(f"measured {len(gate_rows)} clock gates")
 
+    # split each unit's registers by gating, with their clock pins' power
+    register_gate = {}
+    for tree in trees.values():
+        for register, (pin, depth, inversions, gates) in tree["registers"].items():
+            if not SPARE.match(register):
+                register_gate[register] = gates[-1] if gates else ""
+    gating_by_unit = collections.defaultdict(lambda: {"gated": 0, "ungated": 0, "gated_mw": 0.0, "ungated_mw": 0.0})
+    for register, gate in register_gate.items():
+        cell = design.cells[register]
+        row = gating_by_unit[max(cell["unit"], key=cell["unit"].get)]
+        kind = "gated" if gate else "ungated"
+        row[kind] += 1
+        row[f"{kind}_mw"] += milliwatts(cell["clock_pin"])
+
     # write the cells
     os.makedirs(os.path.dirname(os.path.abspath(options.cells)), exist_ok=True)
     with open(options.cells, "w") as file:
-        file.write("instance\tmaster\tgroup\tunit\tassigned_by\tinternal_w\tswitching_w\tleakage_w\tclock_pin_internal_w\n")
+        file.write("instance\tmaster\tgroup\tunit\tassigned_by\tinternal_w\tswitching_w\tleakage_w\tclock_pin_internal_w"
+                   "\tclock_gate\n")
         for name in sorted(design.cells):
             cell = design.cells[name]
             unit = ";".join(f"{unit}={share:.4f}" for unit, share in sorted(cell["unit"].items()))
             file.write(f"{name}\t{cell['master']}\t{cell['group']}\t{unit}\t{cell['how']}\t{cell['internal']}\t"
-                       f"{cell['switching']}\t{cell['leakage']}\t{cell['clock_pin']}\n")
+                       f"{cell['switching']}\t{cell['leakage']}\t{cell['clock_pin']}\t"
+                       f"{register_gate.get(name, '') or ('none' if name in register_gate else '')}\n")
 
     # write the summary
     how_counts = collections.Counter(cell["how"] for cell in design.cells.values())
@@ -682,6 +698,7 @@ def main():
         "assigned_by": {how: {"cells": how_counts[how], "mw": how_mw[how]} for how in how_counts},
         "clocks": clock_rows,
         "gating": gating,
+        "gating_by_unit": {unit: dict(row) for unit, row in sorted(gating_by_unit.items())},
         "gates": gate_rows,
         "hold": {"cells": len(hold_cells), "logged": logged, "mw": hold_mw,
                  "by_clock": {clock: dict(counts) for clock, counts in hold_by_clock.items()},
@@ -878,6 +895,12 @@ def write_report(options, summary, groups, units, design, block_power):
                      number(100 * row["clock_on"], 1) if row["clock_on"] is not None else "n/a",
                      number(row["power_mw"], 4)])
     add(table(["Gate", "Unit", "Registers", "Behind it", "Macros", "Enable on (%)", "Clock on (%)", "Power (mW)"], rows), "")
+    add("Each unit's registers behind a gate and without one, with their clock pins' power:", "")
+    rows = []
+    for unit, row in sorted(summary["gating_by_unit"].items(), key=lambda item: -item[1]["ungated_mw"]):
+        rows.append([unit, f"{row['gated']:,}", number(row["gated_mw"], 4), f"{row['ungated']:,}",
+                     number(row["ungated_mw"], 4)])
+    add(table(["Unit", "Behind a gate", "Clock pins (mW)", "Without", "Clock pins (mW)"], rows), "")
 
     heading("Hold buffers", "-")
     hold = summary["hold"]
