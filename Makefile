@@ -290,11 +290,16 @@ signoff:
 	$(MAKE) views-top
 	signoff run signoff/pid_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pid_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -j $(SIGNOFF_CHECK_JOBS) signoff-checks THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
-	$(MAKE) -j $(SIGNOFF_CHECK_JOBS) signoff-checks-bad THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS) \
+	  || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks-bad THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS) \
+	  || status=1; \
+	exit $$status
 
 # The own checks read the layouts and sign-off runs and write folders of their own, so they run side by
-# side; the six strict antenna runs, 20 to 30 minutes each, are most of their time.
+# side; the six strict antenna runs, 20 to 30 minutes each, are most of their time. Every check and bad
+# input runs even when one fails, and make signoff then fails.
 SIGNOFF_CHECK_JOBS := 3
 SIGNOFF_CHECK_THREADS := 4
 SIGNOFF_CHECKS := check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \

@@ -230,7 +230,11 @@ foreach inst [$block getInsts] {
     if {$distance < $nearest} { set nearest $distance; set nearest_index $index }
   }
   set nearest [expr {$nearest / $dbu}]
-  if {$nearest > $reach} { incr beyond }
+  if {$nearest > $reach} {
+    incr beyond
+    puts [format "spares: %s (%s) at (%.2f, %.2f) is %.1f um from cluster %02d, beyond the reach" [$inst getName] \
+      [$master getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $nearest $nearest_index]
+  }
   if {$nearest > $worst} {
     set worst $nearest
     set worst_line [format "%s (%s) at (%.2f, %.2f) to cluster %02d" [$inst getName] [$master getName] \
