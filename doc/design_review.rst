@@ -496,7 +496,9 @@ and benches and sign-off's notes.
        TAP runs. A directed simulation of the bridge's core side checks that
        the set wins.
      - ``make eco-bridge-sim``, seen failing on a copy in which the clear
-       wins (``eco-bridge-sim-bad``), and the mutants of the patched copy
+       wins (``eco-bridge-sim-bad``), and the mutants of the patched copy;
+       from revision 3 on the same simulation runs on ``rtl/`` as
+       ``make bridge-sim`` and ``bridge-sim-bad``, in CI
    * - F5
      - The new register's clock leaf could be chosen by fanout alone. The new
        chain link is a bare wire, the top's ``clk`` leaves spread from 1.76 to
@@ -509,3 +511,76 @@ and benches and sign-off's notes.
      - the change's paths timed on the unrouted and the routed layout (hold
        at least +0.182 and +0.193 ns), and sign-off's hold in every mode at
        the fast corner, +0.102 ns as in release 1.2 (runs ``e2`` and ``e5``)
+
+Revision 3 cases
+----------------
+
+Cases found in reading the plan for revision 3, which folds release 1.3's
+change into the RTL and then recovers power, against the requirements, the
+released design, its benches, sign-off configurations and run records, and
+sign-off's notes. G4 and G5 belong to the power work and are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The lock of release 1.2's base is never lifted, so the first landing
+       that edits the RTL of the change or the bench fails the lock check.
+     - high
+     - For the fold, the three RTL files of the change and both benches
+       leave the lock and the rest of the base stays locked. Before the
+       power work the bench is locked as the fold leaves it, and ``rtl/``,
+       ``constraints/``, ``designs/`` and ``flow/`` leave the lock.
+     - sign-off's lock check in CI (``make ci``) on every landing
+   * - G2
+     - An expected IDCODE taken from the design, changed with the RTL, cannot
+       fail: the tie-pair read-back already takes its value from the RTL.
+     - high
+     - The expected value stays a constant of the bench, 0x35049001, set
+       from the interface specification's version table by the bench's
+       writer and not by the author of the RTL change.
+     - ``make tap-version`` on ``rtl/`` and ``tap-version-bad``, seen failing
+       on a copy whose RTL gives version 2 (IDCODE 25049001, expected
+       35049001), both in CI; the TAP run on the final netlist
+       (``make netlist-bist``) in ``make signoff``
+   * - G3
+     - Power is averaged over the whole workload run, reset, the
+       configuration writes, the first fill with the lanes idle and the last
+       drain with the writer idle included, so gating that stops idle units
+       lowers the figure without saving anything at the peak, and the drop
+       and current density are scaled from the same average.
+     - high
+     - Both benches print the start and end of the steady state (every line
+       filling one bank and processing the other at the gate rate) as FIGURE
+       lines, and both levels' power tables take that window. The whole-run
+       figures of releases 1.0 to 1.3 are marked as such.
+     - the windowed sign-off of both levels (runs ``r29`` and ``t47``) beside
+       the whole-run figures of the same layouts (``make whole-run``, runs
+       ``r30`` and ``t48``)
+   * - G4
+     - Two runs of the slice's tree that agree with each other do not show
+       that the tree is stable: release 1.2's late trees agreed within 0.1 ns
+       and 6% in hold buffers while early trees of the same latency differed
+       by 25%.
+     - medium
+     - A fixed list of tree buffer and gate cells, and five placements that
+       differ only in the placer's seed, each inside a planned insertion
+       delay window, under a planned hold buffer ceiling, inside the
+       utilization band and with no narrow-cell note from the tree builder.
+     - open, for the power work
+   * - G5
+     - Downsizing after the diode stage undoes the antenna margin (worst
+       strict ratios 179.3 and 176.1 against 180), and faster drivers can eat
+       the +0.05 ns hold floor.
+     - medium
+     - The downsizing stage runs before the diode stage, or the strict run
+       and the diode stage run again after it, and keeps the hold floor as
+       well as the setup floor.
+     - open, for the power work
+

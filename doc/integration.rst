@@ -9,6 +9,12 @@ leave on the east edge. The APB3 port, the test access port, the scan ports,
 the clocks and the resets are on the north edge. Supply enters on TopMetal2 at
 five taps a rail, three on the north edge and two on the south.
 
+This tree is revision 3's baseline, not a release. It carries release 1.3's
+function in the RTL and in every layer and captures IDCODE 0x35049001, and its
+top is laid out anew from that RTL with release 1.2's flow (section Revision 3
+below). Until revision 3 is released, the figures on this page are release
+1.2's and 1.3's, and a hand-off made from this tree is the baseline's.
+
 This page goes with release 1.2 (commit ``e1a50ba``). Its figures come from
 the release runs, ``r27`` for ``pid_slice`` and ``t43`` for ``pid_top``
 (:doc:`Runs <../runs/runs>`, :doc:`Release 1.2 <../runs/release_1_2>`), and
@@ -956,7 +962,8 @@ Shift-DR only. Connect ``tdo_en`` to the enable of the ``tdo`` pad.
      - Data register
    * - IDCODE (after reset)
      - 0010
-     - 32 bits, captures 0x15049001
+     - 32 bits, captures 0x35049001 (release 1.3: 0x25049001; release 1.2:
+       0x15049001)
    * - SCAN_SETUP
      - 1000
      - 1 bit, captures test mode, Update-DR loads it
@@ -967,9 +974,9 @@ Shift-DR only. Connect ``tdo_en`` to the enable of the ``tdo`` pad.
      - 1111 and every other code
      - 1 bit, captures 0
 
-The IDCODE holds version 2 (bits 31:28), part number 0x5049 (bits 27:12) and a
-manufacturer field of zero (bits 11:1), and captures 0x25049001. Release 1.2
-holds version 1 (0x15049001). No boundary-scan register is built, because the
+The IDCODE holds version 3 (bits 31:28), part number 0x5049 (bits 27:12) and a
+manufacturer field of zero (bits 11:1), and captures 0x35049001. Release 1.3
+holds version 2 (0x25049001) and release 1.2 version 1 (0x15049001). No boundary-scan register is built, because the
 chip's pad ring provides it.
 
 Metal-programmable IDCODE fields
@@ -1120,8 +1127,17 @@ Redraw only the metal fill, on a GDS that keeps this release's front-end fill
 (``scripts/fill.py --step metal``). The fill script refuses a second front-end
 step.
 
+A change is a folder that holds its RTL patch, its bench patch, its patch list
+of cells and connections and its settings, and ``make eco-layout
+ECO_CHANGE=FOLDER`` lays it out on the tree's top. Release 1.3's change is
+``eco/release_1_3``, kept as its record with its sign-off configuration and
+the digest of release 1.2's base. It applies to release 1.2's base and is
+built at release 1.3's commit (``75a394c``), not on this tree, whose RTL
+already holds it. The digest of revision 3's base is written when it is released
+(``make eco-digest``).
+
 Release 1.3 is such a fix, made by ``make eco-layout`` from the patch list
-``eco/metal_patch.txt``. It routes only the patch's own nets, with every other
+``eco/metal_patch.txt`` at its commit. It routes only the patch's own nets, with every other
 net held in place, takes the base's front-end fill and draws new metal fill,
 and compares the new GDS with the base's layer by layer. The spare read-back of the changed top
 (``make eco-spares``) lists each spare it took as used, with its function, and
@@ -1129,6 +1145,50 @@ can list only the free ones, which is the list that release 1.3's hand-off
 carries. ``make handoff HANDOFF_TOP=pid_top_eco`` builds release 1.3's
 hand-off: the slice's files as release 1.2's, and the changed top's in
 ``build/handoff/pid_top``, with 1,252 free spares listed.
+
+Revision 3
+----------
+
+Revision 3 carries release 1.3's function in the RTL and in every layer. Its
+ports, pin places and order, outline, taps, grid and macro places are
+release 1.2's, and the slice is release 1.2's layout unchanged. The top was
+laid out anew from the folded RTL, so its cells, tree and wiring differ from
+release 1.3's, and a metal change made for release 1.3 does not apply to it.
+IDCODE captures 0x35049001, so that software can tell it from release 1.3
+(0x25049001), which has the same registers.
+
+The baseline's figures, from a clean checkout's ``make signoff`` (runs ``r29``
+and ``t47``), are these. Power is taken over the workload's steady state, in
+which every line fills one bank while the other is processed at the gate rate;
+the figures of releases 1.0 to 1.3 on this page are averages over the whole
+workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Setup, slow corner
+     - +0.941 ns
+     - +1.045 ns
+   * - Hold, fast corner, every mode
+     - +0.115 ns
+     - +0.097 ns
+   * - Power, steady state (whole run)
+     - 25.36 mW (21.27 mW)
+     - 108.14 mW (91.48 mW)
+   * - Static drop (worse rail), steady state, at 1 and 1.25 times its power
+     - 0.038%, 0.048%
+     - 0.757%, 0.946%
+   * - Worst current density, of the derated limit, steady state
+     - 12.98%
+     - 29.27%
+
+Plan the chip's supply for the steady state's 108.14 mW, not for the
+whole-run figure. Four of the top's logic cells stand up to 177.3 um from a
+spare cluster, beyond the plan's 160 um, in the channel between ``u_slice1``
+and ``u_slice2`` near x 1,503 um.
 
 Hand-off
 --------

@@ -291,7 +291,7 @@ APB register map
      - ``clk``
      - bit 0 IDLE; bit 1 ENSEMBLE_ERROR, sticky, write 1 to clear; bit 2
        MBIST_BUSY; bit 3 ENABLED, the enable as the core sees it; bit 4
-       RESULT_STALL (release 1.3), sticky, write 1 to clear
+       RESULT_STALL (from release 1.3 on), sticky, write 1 to clear
    * - 0x1000 + 0x1000 * s + 4 * a
      - slice s
      - as the slice space
@@ -311,7 +311,9 @@ beamformer back. The skid buffers' reset state, MBIST (which runs only while the
 block is disabled) and a disable never set it, and with the paced workload and
 a consumer that keeps ``m_axis_tready`` high it stays 0. The core reset clears
 it. A write of 1 to bit 4 clears it, and a set in the same cycle wins, as for
-ENSEMBLE_ERROR. Release 1.2 has no RESULT_STALL and reads bit 4 as 0.
+ENSEMBLE_ERROR. Release 1.2 has no RESULT_STALL and reads bit 4 as 0. Release
+1.3 added it as a change in metal alone, and revision 3 has it in the RTL and in
+every layer, with the same function.
 
 Any other address ends with ``pslverr``. A ``pclk``-domain register answers with
 ``pready`` high in the first access cycle. A ``clk``-domain access crosses the
@@ -427,7 +429,8 @@ Shift-IR and Shift-DR only. No boundary-scan register is built.
      - Data register
    * - IDCODE (after reset)
      - 0010
-     - 32 bits, captures 0x25049001 (release 1.2: 0x15049001)
+     - 32 bits, captures 0x35049001 (release 1.3: 0x25049001; release 1.2:
+       0x15049001)
    * - SCAN_SETUP
      - 1000
      - 1 bit; captures test mode, Update-DR loads it
@@ -439,9 +442,26 @@ Shift-IR and Shift-DR only. No boundary-scan register is built.
      - 1111, and every other code
      - 1 bit, captures 0
 
-The IDCODE holds version 2 (bits 31:28), part number 0x5049 (bits 27:12) and a
-manufacturer field of zero (bits 11:1), which chip integration replaces.
-Release 1.2 holds version 1, so that software can tell the two apart.
+The IDCODE holds version 3 (bits 31:28), part number 0x5049 (bits 27:12) and a
+manufacturer field of zero (bits 11:1), which chip integration replaces, and
+captures 0x35049001. The version tells the designs apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - IDCODE
+     - Design
+   * - 1
+     - 0x15049001
+     - release 1.2 (releases 1.0 and 1.1 have no version field of tie pairs,
+       and also capture 0x15049001)
+   * - 2
+     - 0x25049001
+     - release 1.3: RESULT_STALL added on release 1.2's base in metal alone
+   * - 3
+     - 0x35049001
+     - revision 3: release 1.3's function in the RTL and in every layer
 
 MBIST fail bits: bits 0 to 2 are slice 0's ``u_bank_a``, ``u_bank_b`` and
 ``u_coef``, bits 3 to 5 slice 1's, bits 6 to 8 slice 2's, bits 9 to 11 slice

@@ -393,9 +393,9 @@ chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has one ``clk`` chain
 (``scan_in[8]``) and one ``pclk`` chain (``scan_in[9]``), and passes
 ``scan_in[2s+1:2s]`` and ``scan_out[2s+1:2s]`` to slice ``s``. A chain holds
 one clock only and never ends on a synchronizer's first stage. Release 1.3
-adds the RESULT_STALL register to the top's ``clk`` chain, ahead of
-``u_bridge_core.rdata_q[4]``, so that chain is one flop longer than in release
-1.2. Clock gates
+added the RESULT_STALL register to the top's ``clk`` chain in metal, ahead of
+``u_bridge_core.rdata_q[4]``. In revision 3 the register is in the RTL and is
+stitched by placement like every other. Clock gates
 (``pid_clock_gate``, on ``sg13g2_slgcp_1``) take ``scan_en`` as their test
 enable. In the RTL the scan outputs are driven low; the layout stitches them.
 
@@ -503,13 +503,34 @@ abutting it, so that each of the 15 bits is flipped by moving its net from one
 cell of the pair to the other. The part number (bits 27:12) and bit 0 are
 plain logic. The pairs of release 1.2 give 0x15049001, as before. Release 1.3
 moves the nets of bits 29 and 28 to the other cells of their pairs and gives
-0x25049001.
+0x25049001. Revision 3 sets version 3 in ``pid_idcode_fields`` and gives
+0x35049001 (see the version table in :doc:`interface`).
 
 Release 1.3 is the first such fix. It adds CORE_STATUS.RESULT_STALL (see the
 register map in :doc:`interface`) with 21 spares of eight clusters
 in the top's east column, on Metal1 to Metal5 and their vias, and changes no
 cell, base layer, pin, outline or slice. Its cells and their functions are
-listed in ``eco/metal_patch.txt``.
+listed in ``eco/release_1_3/metal_patch.txt``.
+
+Revision 3
+----------
+
+Revision 3 is the next full mask set. It carries release 1.3's change in the
+RTL, so that the RTL, the bench and the layout agree again without a patch.
+``rtl/`` holds release 1.3's RTL patch with the IDCODE version set to 3, and
+with the version set back to 2 it is line for line release 1.3's patched copy
+(``make revision-3-diff``). The slice is release 1.2's. The top is synthesized
+and laid out anew from the folded RTL with release 1.2's flow and
+constraints, so its cells and wiring differ from release 1.3's while its
+function, ports, outline, pins, taps and macros are the same.
+
+Power at the peak workload is taken over the workload run's steady state, in
+which every line fills one bank while the other is processed at the full gate
+rate. Both benches print its start and end (``FIGURE peak_start_ns`` and
+``FIGURE peak_end_ns``), and both levels' sign-off configurations take the
+power window from them. The configuration writes, the first ensemble's fill
+and the last ensemble's drain lie outside it. Releases 1.0 to 1.3 gave power,
+drop and current density as averages over the whole workload run.
 
 Size
 ----

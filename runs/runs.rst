@@ -630,3 +630,53 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`release_1_3`
+   * - t46
+     - ``pid_top``
+     - revision 3's top in the working build, from the folded RTL with release 1.2's flow; sign-off ``--only slack``: setup +1.045, hold +0.097; final DEF equal to ``t47``'s byte for byte
+     - +1.045
+     - 0
+     - +0.097
+     - -
+     - -
+     - 211,853
+     - :doc:`revision_3`
+   * - r29
+     - ``pid_slice``
+     - revision 3's baseline: ``make signoff`` in a clean checkout of ``7d6ef84``, empty build folder, with ``--record``: SIGNOFF PASS, 29 passed; DEF equal to ``r27``'s byte for byte; power over the peak window 25.36 mW
+     - +0.941
+     - 0
+     - +0.115
+     - -
+     - 0
+     - 369,377
+     - :doc:`revision_3`
+   * - t47
+     - ``pid_top``
+     - revision 3's baseline top in the same ``make signoff``: SIGNOFF PASS, 30 passed; power over the peak window 108.14 mW; own checks and bad inputs pass but ``check-spares-top`` (4 cells beyond the spares' reach)
+     - +1.045
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 211,853
+     - :doc:`revision_3`
+   * - r30
+     - ``pid_slice``
+     - ``make whole-run`` on the working build's slice (equal to ``r29``'s): ``--only power,ir`` without the window, 21.27 mW, drop 0.030% and 0.037% at 1.25 times, current density 11.99%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 369,377
+     - :doc:`power_baseline`
+   * - t48
+     - ``pid_top``
+     - the same on the working build's top (equal to ``t47``'s), each slice at 21.27 mW: 91.48 mW, drop 0.656% and 0.820% at 1.25 times, current density 29.19%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 211,853
+     - :doc:`power_baseline`
