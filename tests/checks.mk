@@ -576,20 +576,20 @@ check-idcode:
 	  $(TOP_PNR_RUN) scripts/check_idcode_ties.tcl
 
 # The check must fail on a copy of the routed top with bit 28's lo cell moved one tie cell east, out of
-# its pair, on a copy of the RTL that asks for version 3, and on a missing database.
+# its pair, on a copy of the RTL that asks for version 1, and on a missing database.
 check-idcode-bad:
 	rm -rf $(IDCODE_BAD)
 	mkdir -p $(IDCODE_BAD)
 	MOVE_ODB=$(IDCODE_ODB) MOVE_INSTANCE=u_tap.u_idcode_fields.bit28_lo MOVE_DX=1.92 MOVE_OUT=$(IDCODE_BAD)/pulled.odb \
 	  $(TOP_PNR_RUN) scripts/move_instance.tcl | grep "^move:"
-	sed "s/assign version = 4'h1;/assign version = 4'h3;/" $(IDCODE_FIELDS) > $(IDCODE_BAD)/pid_idcode_fields.sv
+	sed "s/assign version = 4'h3;/assign version = 4'h1;/" $(IDCODE_FIELDS) > $(IDCODE_BAD)/pid_idcode_fields.sv
 	test $$(diff $(IDCODE_FIELDS) $(IDCODE_BAD)/pid_idcode_fields.sv | grep -c '^>') -eq 1
 	set -e; for case in pulled value missing; do \
 	  database=$(IDCODE_BAD)/$$case.odb; fields=$(IDCODE_FIELDS); \
 	  case $$case in \
 	    pulled) expected="FAIL: bit 28: no unconnected sg13g2_tie[a-z]* abuts u_tap.u_idcode_fields.bit28_[a-z]* in its row" ;; \
 	    value) database=$(IDCODE_ODB); fields=$(IDCODE_BAD)/pid_idcode_fields.sv; \
-	      expected="FAIL: bit 29: .* is driven by u_tap.u_idcode_fields.bit29_lo (sg13g2_tielo), expected sg13g2_tiehi" ;; \
+	      expected="FAIL: bit 29: .* is driven by u_tap.u_idcode_fields.bit29_hi (sg13g2_tiehi), expected sg13g2_tielo" ;; \
 	    missing) expected="idcode ties: .*/missing.odb is missing" ;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory check-idcode IDCODE_ODB=$$database IDCODE_FIELDS=$$fields \
