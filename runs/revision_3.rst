@@ -194,3 +194,24 @@ call's other own checks. ``make signoff`` now runs every check and bad input
 past a failure and fails at the end, and the remaining checks and all bad
 inputs were run in the same clone at ``70ede6c``, which changes only that and
 the read-back's listing of each cell.
+At ``70ede6c`` the tools' include holds the power breakdown's log patterns,
+which the synthesis stamps hash, so that call ran both levels' synthesis
+again for the reset check; both netlists came out byte for byte as before
+(the slice's as ``r27``'s), and no layout stage ran again.
+
+That call ran every own check and bad input. All checks passed but
+``check-spares-top`` above, among them the strict antenna runs: the top's
+worst metal ratios by class, (a) to (d), are 169.1, 157.0, 178.8 and 160.6
+(release 1.2: 84.7, 133.8, 179.3 and 167.1), and the slice's 172.4, under 50,
+176.1 and 104.0 as in release 1.2, all under 180 with no via ratio of 5. Of the
+18 bad inputs, 17 failed their check as they must. The IDCODE read-back's
+could not be made: its wrong value was version 3, which the RTL now gives, so
+the copy equalled the RTL. At ``c259ab8`` it asks for version 1, and in the
+same clone the read-back then failed on bit 29 (driven by ``bit29_hi``, expected
+a ``tielo``), on a pair pulled apart and on a missing database, as it must.
+
+CI (``.ci/run`` with an empty HOME and no environment but ``PATH``) passed on a
+clean clone of ``695f316`` in 810 s, beside ``make signoff``: the lock, design,
+bench, coverage and mutant checks of both levels side by side at six threads,
+the bridge and TAP runs with their bad copies, the slice's placement and
+equivalence, the top's placement, the early sign-off, reset and scan shift.
