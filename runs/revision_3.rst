@@ -215,3 +215,5 @@ clean clone of ``695f316`` in 810 s, beside ``make signoff``: the lock, design,
 bench, coverage and mutant checks of both levels side by side at six threads,
 the bridge and TAP runs with their bad copies, the slice's placement and
 equivalence, the top's placement, the early sign-off, reset and scan shift.
+It passed again on ``fa47e48``, which holds every change of this record but
+the README's, in 809 s.
