@@ -182,7 +182,7 @@ $$(LAYOUT_STAMP_$(1)): | $$(LAYOUT_PREVIOUS_$(1))
 	PICTURE_LEFS="$$(CHECK_LEFS)" PICTURE_DEF=$$(OUT)/$(1)/$$(LEVEL).def PICTURE_PNG=$$(OUT)/$(1)/$$(LEVEL).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $$(OUT)/$(1)/picture.log 2>&1
 	$$(or $$(LAYOUT_EXTRA_$(1)),true)
-	$$(if $$(filter final,$(1)),$$(MAKE) --no-print-directory check-clock-trunks TRUNK_ODB=$$(OUT)/final/$$(LEVEL).odb \
+	$$(if $$(filter final,$(1)),$$(MAKE) --no-print-directory check-clock-trunks TRUNK_DEF=$$(OUT)/final/$$(LEVEL).def \
 	  > $$(OUT)/final/check_clock_trunks.log 2>&1 || { tail -30 $$(OUT)/final/check_clock_trunks.log; exit 1; })
 	echo "layout: stage $(1) took $$$$(( $$$$(date +%s) - $$$$(cat $$(OUT)/$(1)/start) )) s" | tee $$(OUT)/$(1)/runtime
 	touch $$@
@@ -261,19 +261,28 @@ views:
 	grep -m1 SIZE $(VIEWS_DIR)/pid_slice.lef
 
 # clock trunk rules on the routed slice
-TRUNK_ODB ?= build/flow/pid_slice/final/pid_slice.odb
+TRUNK_DEF ?= build/flow/pid_slice/final/pid_slice.def
 
 check-clock-trunks:
-	CHECK_ODB=$(TRUNK_ODB) $(PNR_RUN) scripts/check_clock_trunks.tcl
+	CHECK_DEF=$(TRUNK_DEF) CHECK_LEFS="$(CHECK_LEFS)" TRUNK_CLOCKS="$(CLOCKS_pid_slice)" $(PNR_RUN) scripts/check_clock_trunks.tcl
 
-# The same check asked for three times the default width must fail.
+# The same check on a copy of the routed slice whose deepest trunk net, the one that reaches a clock
+# gate, has lost its rule must fail.
+TRUNK_BAD := build/flow/pid_slice/bad
 check-clock-trunks-bad:
-	mkdir -p build/flow/pid_slice/bad
-	if TRUNK_WIDTH_FACTOR=3 $(MAKE) check-clock-trunks > build/flow/pid_slice/bad/trunks.log 2>&1; then \
-	  echo "check-clock-trunks passed a trunk asked at three times the width"; exit 1; \
-	fi
-	grep -m3 "FAIL: .* wide on Metal" build/flow/pid_slice/bad/trunks.log
-	@echo "check-clock-trunks rejected the trunk at three times the width, as it must"
+	mkdir -p $(TRUNK_BAD)
+	$(MAKE) --no-print-directory check-clock-trunks > $(TRUNK_BAD)/good.log 2>&1 || { tail -20 $(TRUNK_BAD)/good.log; exit 1; }
+	net=$$(awk '/^clk: deepest trunk net to a clock gate: / { print $$9 }' $(TRUNK_BAD)/good.log); \
+	  test -n "$$net" || { echo "check-clock-trunks-bad: no trunk net named in $(TRUNK_BAD)/good.log"; exit 1; }; \
+	  awk -v net="$$net" '/^NETS/ { nets = 1 } nets && $$1 == "-" && $$2 == net { inside = 1 } \
+	    inside && /NONDEFAULTRULE clock_trunk/ { sub(/ \+ NONDEFAULTRULE clock_trunk/, ""); inside = 0; dropped = 1 } \
+	    inside && /;$$/ { inside = 0 } { print } END { exit !dropped }' $(TRUNK_DEF) > $(TRUNK_BAD)/pid_slice_trunk.def; \
+	  echo "check-clock-trunks-bad: rule taken off $$net"; \
+	  if $(MAKE) --no-print-directory check-clock-trunks TRUNK_DEF=$(TRUNK_BAD)/pid_slice_trunk.def > $(TRUNK_BAD)/trunks.log 2>&1; then \
+	    echo "check-clock-trunks passed a trunk net without its rule"; exit 1; \
+	  fi; \
+	  grep -F "FAIL: $$net has no non-default rule" $(TRUNK_BAD)/trunks.log
+	@echo "check-clock-trunks rejected a trunk net to a clock gate without its rule, as it must"
 
 # sign-off of the routed slice: a quick run between layouts, a whole one at the end
 signoff-quick:
@@ -861,7 +870,7 @@ TOP_TRUNK_DEF ?= $(TOP_OUT)/final/pid_top.def
 
 check-clock-trunks-top:
 	CHECK_DEF=$(TOP_TRUNK_DEF) CHECK_LEFS="$(TOP_LEFS)" TRUNK_CLOCKS="$(CLOCKS_pid_top)" \
-	  $(TOP_PNR_RUN) scripts/check_clock_trunks_top.tcl
+	  $(TOP_PNR_RUN) scripts/check_clock_trunks.tcl
 
 # The same check on a copy of the routed top whose clk port net has lost its trunk rule must fail.
 check-clock-trunks-top-bad:
@@ -1062,11 +1071,11 @@ handoff-reports: $(HANDOFF_SOURCES)
 	  --inside u_reorder_a.u_macro --inside u_reorder_b.u_macro \
 	  --report $(HANDOFF_DIR)/pid_top/pid_top_current_density.txt > $(HANDOFF_DIR)/pid_top/work/current_density.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/pid_top/work/current_density.log; exit 1; }
-	TRUNK_REPORT=$(HANDOFF_DIR)/pid_slice/pid_slice_clock_trunks.txt CHECK_ODB=build/flow/pid_slice/final/pid_slice.odb \
-	  $(PNR_RUN) scripts/check_clock_trunks.tcl > $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log 2>&1 \
+	TRUNK_REPORT=$(HANDOFF_DIR)/pid_slice/pid_slice_clock_trunks.txt CHECK_DEF=build/flow/pid_slice/final/pid_slice.def \
+	  CHECK_LEFS="$(CHECK_LEFS)" TRUNK_CLOCKS="$(CLOCKS_pid_slice)" $(PNR_RUN) scripts/check_clock_trunks.tcl > $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/pid_slice/work/clock_trunks.log; exit 1; }
 	TRUNK_REPORT=$(HANDOFF_DIR)/pid_top/pid_top_clock_trunks.txt CHECK_DEF=$(HANDOFF_LAYOUT_pid_top)/pid_top.def CHECK_LEFS="$(TOP_LEFS)" \
-	  TRUNK_CLOCKS="$(CLOCKS_pid_top)" $(TOP_PNR_RUN) scripts/check_clock_trunks_top.tcl > $(HANDOFF_DIR)/pid_top/work/clock_trunks.log 2>&1 \
+	  TRUNK_CLOCKS="$(CLOCKS_pid_top)" $(TOP_PNR_RUN) scripts/check_clock_trunks.tcl > $(HANDOFF_DIR)/pid_top/work/clock_trunks.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/pid_top/work/clock_trunks.log; exit 1; }
 	$(TAP_ACCESS_RUN) --gds $(HANDOFF_LAYOUT_pid_top)/pid_top.gds --report $(HANDOFF_DIR)/pid_top/pid_top_tap_access.txt \
 	  > $(HANDOFF_DIR)/pid_top/work/tap_access.log 2>&1 || { cat $(HANDOFF_DIR)/pid_top/work/tap_access.log; exit 1; }

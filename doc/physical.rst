@@ -299,11 +299,14 @@ top.
 Clocks
 ------
 
-``clk`` enters each slice on its north edge. A trunk runs from the port to the
-first level of clock gates at twice the default width and spacing on Metal4
-and Metal5; the tree builder makes the tree below the gates. The macro clocks
-branch off the trunk ahead of the register tree, so each macro is clocked
-about 0.5 ns before its registers. ``pclk`` and ``tck`` exist only at the top.
+``clk`` enters each slice on its north edge. A trunk runs from the port
+through the tree's buffers to every first clock gate, the three macro clock
+gates included, at twice the default width and spacing. The rule covers
+Metal2 to Metal5, and global routing keeps clock nets on Metal4 and Metal5, so
+the trunk leaves them only to reach its pins. The nets below the gates are at
+the default width. The macro clocks branch off the trunk ahead of the register
+tree, so each macro is clocked about 0.5 ns before its registers. ``pclk`` and
+``tck`` exist only at the top.
 
 Power grid
 ----------
