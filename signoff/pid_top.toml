@@ -142,8 +142,8 @@ reason = "in test mode the reset synchronizers are bypassed and the reset ports 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.enable_q", "u_apb_registers.request_q", "u_bridge_core.acknowledge_q", "u_mbist_control.done_q", "u_tap.request_q"]
-reason = "block enable and bridge request into clk, bridge acknowledge into pclk, MBIST start from tck and BIST done into tck"
+from = ["u_apb_registers.enable_q", "u_apb_registers.request_q", "u_bridge_core.acknowledge_q", "u_mbist_control.done_q", "u_mbist_control.taken_q", "u_tap.request_q"]
+reason = "block enable and bridge request into clk, bridge acknowledge into pclk, MBIST start from tck, and BIST done and the start's take into tck"
 
 [[crossing]]
 scheme = "qualified"
@@ -155,13 +155,13 @@ reason = "the bridge's address, data and direction are held stable behind the re
 scheme = "qualified"
 from = ["u_bridge_core.rdata_q", "u_bridge_core.error_q"]
 to = ["u_apb_registers.*"]
-reason = "read data and error are held stable behind the acknowledge and taken once the synchronized acknowledge is seen"
+reason = "read data and error have no reset and are held stable behind the acknowledge, so a core reset cannot change them while it crosses, and they are taken once the synchronized acknowledge is seen"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_march_a.fail_q", "u_march_b.fail_q", "u_mbist_control.refused_q", "u_slice*.bist_fail"]
-to = ["u_tap.data_shift_q"]
-reason = "the 15 BIST status bits are held stable behind done, and the TAP's status is read only after its synchronized done flag is set"
+to = ["u_tap.status_q"]
+reason = "the 15 BIST status bits are held stable behind done, and the TAP keeps them when its synchronized done is high and shows them only if done is still high two tck edges later"
 
 # Outline since release 1.1: at most 6.9 mm2, 10% under release 1.0's 7.7 mm2 die, which the
 # included limits keep as the ceiling.
