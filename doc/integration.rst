@@ -753,8 +753,9 @@ them follow the mode, so in ``shift`` every bound on ``clk`` or ``pclk`` is
    * - ``set_max_delay`` of one ``clk`` period from ``tck`` to ``clk``
      - The MBIST start crosses through a synchronizer.
    * - ``set_max_delay`` of one ``clk`` period from ``clk`` to ``tck``
-     - The BIST done flag crosses through a synchronizer, with the 15 status
-       bits held stable behind it.
+     - The BIST done flag and the take acknowledge cross through a
+       synchronizer, and the 15 status bits, held stable behind done, are kept
+       in the TAP once it has seen done high.
    * - ``set_false_path -hold`` from ``tck`` to ``clk`` and from ``clk`` to
        ``tck``
      - The synchronizers' first stages resolve the crossing, so no hold
@@ -829,9 +830,10 @@ Clocks and resets
 
 Drive ``clk`` at 117.5 MHz, ``pclk`` at up to 50 MHz and ``tck`` at up to
 20 MHz. The three are asynchronous to each other and need no phase relation.
-Each reset can be asserted at any time without a clock, and each is released
-inside the block through a two-flop synchronizer in its own domain. Allow two
-edges of the domain's clock after a release before the first access.
+Each reset can be asserted at any time and for any width, without a clock, and
+each is released inside the block through a two-flop synchronizer in its own
+domain. Allow two edges of the domain's clock after a release before the first
+access.
 
 Keep ``rst_n`` low until the beamformer's streams are quiet or valid. The
 slices drop every sample before the first ``iqN_first`` after a reset, and the
@@ -841,7 +843,7 @@ Bring-up sequence
 -----------------
 
 1. Release ``trst_n`` (or give five ``tck`` cycles with ``tms`` high), then
-   ``presetn`` and ``rst_n``.
+   ``presetn``, then ``rst_n``.
 2. Run memory BIST through the TAP if you need it (see Memory BIST below).
 3. Load the 16 filters into every slice with broadcast writes to
    0x8000 + 4 * a (:doc:`Metaltail-PID interface <interface>`, Slice

@@ -250,8 +250,8 @@ broadcast in the same cycle.
      - SLICE_STATUS
      - RO
      -
-     - bit 0 idle, bit 1 ``ensemble_wait``, bits 3:2 next ensemble number,
-       bit 4 BIST busy
+     - bit 0 idle, bit 1 ``ensemble_wait``, bits 3:2 the number that the
+       next ``ensemble_start`` gives, bit 4 BIST busy
 
 Other addresses, writes to SLICE_STATUS, and accesses marked idle only while
 the slice is not idle end with ``cfg_error``. A slice is idle when it holds no
@@ -261,7 +261,8 @@ result waiting and runs no BIST. Unused register bits read 0.
 APB register map
 ----------------
 
-``s_apb_paddr`` is a byte address. Registers are 32 bits wide.
+``s_apb_paddr`` is a byte address. Registers are 32 bits wide, and unused
+bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -276,22 +277,27 @@ APB register map
      - RW
      - ``pclk``
      - bit 0 ENABLE. Reset 0 by ``presetn``; cleared and held at 0 while the
-       core is in reset, so a write then has no effect
+       core is in reset, so a write then has no effect. After its own reset
+       the core takes ENABLE only once it has seen it at 0
    * - 0x0004
      - STATUS
      - RO, W1C
      - ``pclk``
      - bit 0 CORE_RESET, sticky, set while the core is in reset (so it reads 1
-       after power-up), write 1 to clear; bit 1 CORE_IN_RESET, live; bit 2
-       ABORTED, sticky, set when an access (waiting or new) ended with
-       ``pslverr`` because of a core reset, write 1 to clear
+       after power-up, with ``presetn`` released first), write 1 to clear; bit
+       1 CORE_IN_RESET, live; bit 2 ABORTED, sticky, set when an access
+       (waiting or new) ended with ``pslverr`` because of a core reset, write 1
+       to clear
    * - 0x0100
      - CORE_STATUS
      - RO, W1C
      - ``clk``
-     - bit 0 IDLE; bit 1 ENSEMBLE_ERROR, sticky, write 1 to clear; bit 2
-       MBIST_BUSY; bit 3 ENABLED, the enable as the core sees it; bit 4
-       RESULT_STALL (from release 1.3 on), sticky, write 1 to clear
+     - bit 0 IDLE, which a disabled block sets at the ``clk`` edge that
+       transfers its last result word; bit 1 ENSEMBLE_ERROR, sticky, write 1
+       to clear; bit 2 MBIST_BUSY; bit 3 ENABLED, the enable as the core sees
+       it, which follows CTRL.ENABLE within three ``clk`` cycles of the
+       ``pclk`` edge that writes it; bit 4 RESULT_STALL (from release 1.3 on),
+       sticky, write 1 to clear
    * - 0x1000 + 0x1000 * s + 4 * a
      - slice s
      - as the slice space
@@ -317,7 +323,9 @@ every layer, with the same function.
 
 Any other address ends with ``pslverr``. A ``pclk``-domain register answers with
 ``pready`` high in the first access cycle. A ``clk``-domain access crosses the
-bridge and waits; ``pready`` rises with the result.
+bridge and waits at most 6 ``pclk`` cycles and 16 ``clk`` cycles, and ``pready``
+rises with the result. The first one after ``presetn`` can wait up to 8
+``pclk`` cycles more.
 
 Where requests meet
 -------------------
@@ -338,8 +346,9 @@ Where requests meet
    * - APB access to a ``clk``-domain address while ``rst_n`` is low, or while
        the core reset state is still crossing
      - ``pslverr``; STATUS.CORE_RESET is set and CTRL.ENABLE is cleared. An
-       access already waiting on the bridge when the core enters reset ends with
-       ``pslverr`` and sets STATUS.ABORTED.
+       access already waiting on the bridge when the core enters reset ends
+       with ``pslverr`` and sets STATUS.ABORTED, or, if the core side answered
+       it before the reset, can return that answer instead.
    * - APB access in the first ``pclk`` cycle after the core reset state has
        crossed back to 0
      - served normally
@@ -350,9 +359,17 @@ Where requests meet
        until the acknowledge has been low for eight ``pclk`` cycles, holding
        ``pready`` low meanwhile.
    * - MBIST start while the block is enabled or not idle
-     - refused: the MBIST status shows refused and done, no macro is touched
+     - refused: the MBIST status shows refused and done with the last run's
+       fail bits, and no macro is touched
    * - MBIST start while MBIST is busy
      - refused; done with the refused bit comes when the running march ends
+   * - MBIST start while ``rst_n`` is low
+     - held by the TAP and judged when the core reset ends. The block leaves a
+       core reset disabled and idle, so the run is made and done comes at its
+       end.
+   * - ``rst_n`` during an MBIST run
+     - the reset ends the run without an answer, and done reads 0 until a
+       start given again has run
    * - CTRL.ENABLE set while MBIST is busy
      - accepted, but no ``ensemble_start`` is given until the run is done
    * - Bank swap against the writer
@@ -386,8 +403,10 @@ Resets
    * - ``rst_n`` (core)
      - slice configuration (SMOOTH, thresholds), writers, processing,
        ensemble numbers, skid and reorder state, CORE_STATUS, the core side of
-       the bridge, BIST controllers and their results. The APB side sees it and
-       clears CTRL.ENABLE.
+       the bridge (its state and acknowledge, not its read data and error),
+       BIST controllers and their results. The APB side sees it and clears
+       CTRL.ENABLE, and no ensemble starts until CTRL.ENABLE is written 1
+       again, whatever the width of the reset.
      - nothing in the memories is guaranteed: every memory's contents are
        undefined afterwards, and the coefficients must be loaded again
    * - ``presetn`` (APB)
@@ -397,7 +416,7 @@ Resets
        flight, an access the core side has already taken
    * - ``trst_n`` (TAP)
      - TAP controller (to Test-Logic-Reset, IDCODE selected), test mode, the
-       TAP's MBIST done flag
+       TAP's MBIST done flag and a start that it still holds
      - a March C- run in progress, which ends normally
    * - Test-Logic-Reset state (five ``tck`` with ``tms`` high)
      - as ``trst_n``
@@ -437,7 +456,8 @@ Shift-IR and Shift-DR only. No boundary-scan register is built.
    * - MBIST
      - 1001
      - 16 bits; captures {refused, fail[13:0], done} (bit 0 is done, shifted
-       out first); Update-DR with bit 0 set starts a run
+       out first) while the TAP's done flag and the synchronized done are both
+       high, and 0x0000 otherwise; Update-DR with bit 0 set starts a run
    * - BYPASS
      - 1111, and every other code
      - 1 bit, captures 0

@@ -283,21 +283,34 @@ sticky fail bit. The controller leaves one cycle with ``A_MEN`` and
 ``A_BIST_MEN`` both low before and after every change of ``A_BIST_EN``, as the
 macro's datasheet asks.
 
-The TAP's MBIST instruction starts a run. The start crosses from ``tck`` to
+The TAP's MBIST instruction starts a run. The TAP raises its start request at
+the rising ``tck`` edge that leaves Update-DR and holds it until the
+controller's take acknowledge comes back. The start crosses from ``tck`` to
 ``clk`` and is accepted only while the block is disabled and idle; otherwise it
-is refused and the refusal is reported as a status bit. While a run is busy the
-block reports not idle, holds off ``ensemble_start`` and ends every access
-that the idle rule guards with ``pslverr``. A run overwrites every memory, so
-the coefficients must be loaded again after it.
+is refused and the refusal is reported as a status bit. Outside a core reset
+the start is judged against the block's state within four ``clk`` cycles of
+that ``tck`` edge. A March C- run lasts 10,253 ``clk`` cycles from the edge at
+which its start is judged to done. While a run is busy the block reports not
+idle, holds off ``ensemble_start`` and ends every access that the idle rule
+guards with ``pslverr``. A run overwrites every memory, so the coefficients
+must be loaded again after it.
 
 Done is set no earlier than two cycles after the last compare, with the 14 fail
 bits and the refused bit held stable behind it. A start that comes while a run
 is busy is refused, and its answer (done with the refused bit) comes when the
-run ends. Done alone crosses into ``tck`` through a
-synchronizer. The TAP's own done flag is cleared in ``tck`` when a start is
-updated, and is set again only after the synchronized done has been seen low
-and then high, so a status read right after a new start never returns the
-previous run's result.
+run ends. The TAP keeps the 15 status bits at the first ``tck`` edge at which
+it sees the synchronized done high, and sets its own done flag two edges later
+if done is still high. It shows the kept status only while the flag and the
+synchronized done are both high, and clears the flag when the synchronized done
+falls. The flag is also cleared when a start is updated, and is set again only
+after the synchronized done has been seen low and then high, so a status read
+right after a new start never returns the previous run's result.
+
+A core reset clears the controller's done, fail and refused bits, and the MBIST
+register captures 0x0000 from then until a new run ends. ``trst_n`` and the
+Test-Logic-Reset state act alike. After either with no run under way, done
+reads 0 until a run ends, and a run under way when the TAP is reset still
+reports done when it ends.
 
 Clocks, resets and modes
 ------------------------
@@ -343,15 +356,17 @@ Crossings use the synchronizer wrapper ``pid_sync``:
    * - ``clk``
      - ``pclk``
      - bridge acknowledge; core reset state
-     - synchronizer; read data and error held stable behind the acknowledge
+     - synchronizer; read data and error, which have no reset, held stable
+       behind the acknowledge
    * - ``tck``
      - ``clk``
      - MBIST start request
      - synchronizer
    * - ``clk``
      - ``tck``
-     - MBIST done
-     - synchronizer; 15 status bits held stable behind it
+     - MBIST done and take acknowledge
+     - synchronizer without reset; 15 status bits held stable behind done and
+       kept in the TAP
 
 Test mode comes from the TAP's SCAN_SETUP update register. It is not scanned,
 is cleared by ``trst_n`` and in the Test-Logic-Reset state, and is static while
