@@ -291,8 +291,8 @@ signoff-quick:
 signoff-full:
 	signoff run signoff/pid_slice.toml -j $(THREADS)
 
-# whole sign-off of the slice, the base top and the changed top from the committed files, then the
-# project's own checks on the layouts, each also on a bad input that it must reject
+# whole sign-off of the slice and the top from the committed files, then the project's own checks on
+# the layouts, each also on a bad input that it must reject
 # Each level's run writes to build/signoff/LEVEL, where the top's run finds the slice's.
 signoff:
 	$(MAKE) views
