@@ -584,3 +584,76 @@ sign-off's notes. G4 and G5 belong to the power work and are open.
        well as the setup floor.
      - open, for the power work
 
+
+Revision 3, resets and crossings
+--------------------------------
+
+Cases found in revision 3's baseline RTL and slice layout (runs ``r29`` and
+``t47``), each shown with the input that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A core reset shorter than a few ``pclk`` cycles, with the third
+       ensemble's first samples waiting, restarts the block by itself: the
+       enable synchronizer restarts with the core and takes CTRL.ENABLE,
+       which the APB side still holds at 1, so an ensemble runs with
+       undefined coefficients and its 512 results leave on ``m_axis``.
+     - high
+     - The core honours CTRL.ENABLE only once it has seen it at 0 after its
+       synchronizer's first two cycles.
+     - ``test=reset_core`` (pulses of 2, 20, 40 and 1000 ns; the 2 ns pulse
+       fails before the fix)
+   * - H2
+     - A read of CORE_STATUS or SMOOTH cut by a core reset one to three
+       ``pclk`` periods before ``pready`` returns 0 without ``pslverr``:
+       the bridge cleared its read data while the acknowledge was crossing.
+     - high
+     - Read data and error have no reset and are held behind the
+       acknowledge, so the read ends with ``pslverr`` and STATUS.ABORTED or
+       returns the answer given before the reset.
+     - ``test=reset_core`` (reads cut every 2.5 ns across the wait)
+   * - H3
+     - A core reset turns the TAP's MBIST answer 0x8001, or a failing
+       0x0011, into 0x0001: the TAP showed the live status and kept its done
+       flag after done fell.
+     - medium
+     - The TAP keeps the status bits when it sees done high and clears its
+       flag when done falls, so the register reads 0x0000 after the reset.
+     - ``test=tap`` and both ``test=mbist_fault`` runs
+   * - H4
+     - ``trst_n`` brings back the last MBIST answer while Test-Logic-Reset
+       does not: the done synchronizer, reset with the TAP, read 0 for two
+       edges, which the TAP took as done seen low.
+     - medium
+     - The done synchronizer has no reset, so both TAP resets act alike.
+     - ``test=tap`` (``trst_n`` of 23.9 and 67.3 ns, five ``tms`` cycles,
+       and a run under way)
+   * - H5
+     - An MBIST start given while ``rst_n`` is low is never answered: the
+       TAP dropped its request as soon as done read 0, which it already did
+       in the reset.
+     - medium
+     - The controller returns a take acknowledge, and the TAP holds its
+       request until it sees it, so the start is judged when the reset ends.
+       A run that a core reset cuts is ended without an answer.
+     - ``test=tap`` (start in a reset released 3,000 cycles later)
+   * - H6
+     - The slice's clock trunk ends at the tree root: 86 of the 94 nets
+       from the ``clk`` port to the first clock gates (8,050 um) are at the
+       default width and spacing, and the trunk check, which ended at the
+       first tree buffer, passes.
+     - medium
+     - The trunk rule follows the tree from the ``clk`` port to every first
+       clock gate, and one trunk check with the top's definition serves
+       both levels.
+     - ``check-clock-trunks`` in the slice's final stage and in ``make
+       signoff``, and ``check-clock-trunks-bad`` (the deepest trunk net
+       without its rule)
