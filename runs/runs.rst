@@ -680,3 +680,63 @@ runs that decided something are linked from the last column.
      - -
      - 211,853
      - :doc:`power_baseline`
+   * - r31
+     - ``pid_slice``
+     - the slice with the clock trunk rule to every first clock gate, working build at eight threads: SIGNOFF PASS, 30 passed, record within 2% of ``r29``; trunk check 94 nets, all on the rule
+     - +0.993
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 369,466
+     - :doc:`revision_3_resets`
+   * - t49
+     - ``pid_top``
+     - the top with the five reset and crossing fixes on ``r31``'s views, working build: 30 passed, record failed on cell area (+5.6%), wire length (-5.0%) and excepted endpoints (-3.4%)
+     - +0.989
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 223,712
+     - :doc:`revision_3_resets`
+   * - r32
+     - ``pid_slice``
+     - ``make signoff`` in a clean checkout of ``977cb34``, empty build folder, with ``--record``: SIGNOFF PASS, 29 passed; final DEF equal to ``r31``'s byte for byte
+     - +0.993
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 369,466
+     - :doc:`revision_3_resets`
+   * - t50
+     - ``pid_top``
+     - the top in the same ``make signoff``: SIGNOFF PASS, 30 passed; final DEF equal to ``t49``'s; own checks and bad inputs pass but ``check-spares-top`` (6 cells beyond the spares' reach)
+     - +0.989
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 223,712
+     - :doc:`revision_3_resets`
+   * - r33
+     - ``pid_slice``
+     - ``make whole-run`` on ``r32``'s layout: ``--only power,ir`` without the window, 21.27 mW, drop 0.030% and 0.037% at 1.25 times, current density 12.06%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 369,466
+     - :doc:`revision_3_resets`
+   * - t51
+     - ``pid_top``
+     - the same on ``t50``'s layout, each slice at 21.27 mW: 91.72 mW, drop 0.670% and 0.837% at 1.25 times, current density 30.59%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 223,712
+     - :doc:`revision_3_resets`
