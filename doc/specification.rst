@@ -289,8 +289,11 @@ controller's take acknowledge comes back. The start crosses from ``tck`` to
 ``clk`` and is accepted only while the block is disabled and idle; otherwise it
 is refused and the refusal is reported as a status bit. Outside a core reset
 the start is judged against the block's state within four ``clk`` cycles of
-that ``tck`` edge. A March C- run lasts 10,253 ``clk`` cycles from the edge at
-which its start is judged to done. While a run is busy the block reports not
+that ``tck`` edge. A start updated before the TAP has seen the previous
+start's take acknowledge fall, which only a ``clk`` stopped or far slower than
+``tck`` allows, is held until it has, and is judged a few ``tck`` cycles
+after ``clk`` runs again. A March C- run lasts 10,253 ``clk`` cycles from the
+edge at which its start is judged to done. While a run is busy the block reports not
 idle, holds off ``ensemble_start`` and ends every access that the idle rule
 guards with ``pslverr``. A run overwrites every memory, so the coefficients
 must be loaded again after it.
