@@ -627,7 +627,8 @@ Cases found in revision 3's baseline RTL and slice layout (runs ``r29`` and
      - medium
      - The TAP keeps the status bits when it sees done high and clears its
        flag when done falls, so the register reads 0x0000 after the reset.
-     - ``test=tap`` and both ``test=mbist_fault`` runs
+     - ``test=tap`` (resets after a refused start, and at 15 offsets around
+       the end of a run) and both ``test=mbist_fault`` runs
    * - H4
      - ``trst_n`` brings back the last MBIST answer while Test-Logic-Reset
        does not: the done synchronizer, reset with the TAP, read 0 for two
@@ -644,7 +645,8 @@ Cases found in revision 3's baseline RTL and slice layout (runs ``r29`` and
      - The controller returns a take acknowledge, and the TAP holds its
        request until it sees it, so the start is judged when the reset ends.
        A run that a core reset cuts is ended without an answer.
-     - ``test=tap`` (start in a reset released 3,000 cycles later)
+     - ``test=tap`` (a start in a reset released 3,000 cycles later, and a
+       second start updated with ``clk`` stopped behind the first take)
    * - H6
      - The slice's clock trunk ends at the tree root: 86 of the 94 nets
        from the ``clk`` port to the first clock gates (8,050 um) are at the

@@ -125,12 +125,21 @@ pulse restarts the unfixed block; the wider failing pulses at slower ``pclk``
 were shown by the RTL's own directed runs outside the bench (at 27 ns, 50 ns,
 100 ns and 1 us, pulses up to 30, 100, 220 and 1,500 ns restarted it), which
 the bench cannot repeat with its fixed clock. A write cut by a core reset is
-not tested. Sign-off's coverage of the top fell to 98.1% of lines and 97.4% of
-branches (``t50``): the bench does not reach the TAP's new phases for a start
+not tested. Sign-off's coverage of the top in ``t50`` (98.1% of lines and 97.4% of
+branches) showed that the bench did not reach the TAP's new phases for a start
 updated while the previous take is still visible (``pid_tap.sv`` lines 208 to
-217), which only a ``clk`` far slower than ``tck`` gives, nor a failed
-confirmation (lines 247 and 251), which needs a core reset within two ``tck``
-edges of done's rise, nor the phases' default. The mutant draws at sign-off drew no mutant in the new logic;
+217) nor a failed confirmation (lines 247 and 251). Two more steps of the
+``tap`` run reach them: a second start updated with ``clk`` stopped after the
+first has been judged, which must be held, refused once ``clk`` runs again and
+answered 0x8001 once when the first run ends; and a 20 ns ``rst_n`` at 15
+offsets from -23.7 to +151.3 ns around the rise of done at the end of a run,
+where no poll may show done with a changed status. A copy of the TAP with
+``$display`` at the branches showed both reached, and copies without the held
+phase and without the two-edge confirmation failed the run. The held start is
+judged a few ``tck`` cycles after ``clk`` runs again, not within four ``clk``
+cycles of its update, and the specification says so. With them the top's
+sign-off (``t52``) leaves only the phases' default uncovered in the TAP's new
+logic. The mutant draws at sign-off drew no mutant in the new logic;
 their survivors are those of ``runs/mutants.rst``, with
 ``pid_ensemble_control.sv:42`` now at line 62.
 
@@ -274,6 +283,13 @@ Because the hand-off writes the spare list through the same check, ``make
 handoff`` stops there; the slice's files and the top's views and SDC files
 were written before it stopped. Every bad input of ``make signoff`` failed its
 check as it must (18 targets).
+
+After the two steps for the TAP's held start and failed confirmation were
+added to the bench, the top was signed off again on the working build's
+layout, byte for byte ``t50``'s (``t52``): SIGNOFF PASS, 31 passed, with the
+record compared to ``t50``'s and passing; coverage 98.8% of lines and 98.5%
+of branches, mutants 26 of 30 and 18 of 20 with the same survivors, and every
+timing, power and layout figure as ``t50``'s.
 
 Not run on this layout: the kit's extra DRC rules on the top's GDS (``make
 drc-extra-top``), the two-step fill on the top, and the release runs.

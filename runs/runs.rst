@@ -740,3 +740,13 @@ runs that decided something are linked from the last column.
      - -
      - 223,712
      - :doc:`revision_3_resets`
+   * - t52
+     - ``pid_top``
+     - ``t50``'s layout (the working build's, equal byte for byte) signed off again with the bench of ``74ceca6``, whose ``tap`` run reaches the TAP's held start and failed confirmation: SIGNOFF PASS, 31 passed, record within 2% of ``t50``; coverage 98.8% of lines and 98.5% of branches
+     - +0.989
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 223,712
+     - :doc:`revision_3_resets`
