@@ -330,7 +330,8 @@ drc-extra-top:
 	grep -q '^extra_rules = true$$' build/pid_top_extra.toml
 	signoff run build/pid_top_extra.toml --only drc --out build/signoff_top_drc_extra -j $(THREADS)
 
-# rtl/ and tb/ against release 1.3's patched copies, from that release's commit in the clone's history
+# rtl/ and tb/ against release 1.3's patched copies, from that release's commit in the clone's history.
+# It passes at ee0b799, before the reset and crossing fixes, and is part of neither the build nor CI.
 .PHONY: revision-3-diff
 revision-3-diff:
 	scripts/revision_3_diff.sh

@@ -9,11 +9,11 @@ leave on the east edge. The APB3 port, the test access port, the scan ports,
 the clocks and the resets are on the north edge. Supply enters on TopMetal2 at
 five taps a rail, three on the north edge and two on the south.
 
-This tree is revision 3's baseline, not a release. It carries release 1.3's
-function in the RTL and in every layer and captures IDCODE 0x35049001, and its
-top is laid out anew from that RTL with release 1.2's flow (section Revision 3
-below). Until revision 3 is released, the figures on this page are release
-1.2's and 1.3's, and a hand-off made from this tree is the baseline's.
+This tree is revision 3, not a release. It carries release 1.3's function in
+the RTL and in every layer, with the fixes at the resets and crossings, and
+captures IDCODE 0x35049001. Both levels are laid out anew from that RTL
+(section Revision 3 below). The figures outside section Revision 3 are
+release 1.2's and 1.3's.
 
 This page goes with release 1.2 (commit ``e1a50ba``). Its figures come from
 the release runs, ``r27`` for ``pid_slice`` and ``t43`` for ``pid_top``
@@ -1153,17 +1153,19 @@ Revision 3
 
 Revision 3 carries release 1.3's function in the RTL and in every layer. Its
 ports, pin places and order, outline, taps, grid and macro places are
-release 1.2's, and the slice is release 1.2's layout unchanged. The top was
-laid out anew from the folded RTL, so its cells, tree and wiring differ from
-release 1.3's, and a metal change made for release 1.3 does not apply to it.
+release 1.2's, and so is the slice's RTL. The slice is laid out anew with
+the clock trunk rule to every first clock gate. The top was laid out anew from
+the folded RTL with the fixes at its resets and crossings, so its cells, tree
+and wiring differ from release 1.3's, and a metal change made for release 1.3
+does not apply to it.
 IDCODE captures 0x35049001, so that software can tell it from release 1.3
 (0x25049001), which has the same registers.
 
-The baseline's figures, from a clean checkout's ``make signoff`` (runs ``r29``
-and ``t47``), are these. Power is taken over the workload's steady state, in
-which every line fills one bank while the other is processed at the gate rate;
-the figures of releases 1.0 to 1.3 on this page are averages over the whole
-workload run.
+Its figures, from a clean checkout's ``make signoff`` (runs ``r32`` and
+``t50``; whole run ``r33`` and ``t51``), are these. Power is taken over the
+workload's steady state, in which every line fills one bank while the other
+is processed at the gate rate; the figures of releases 1.0 to 1.3 on this
+page are averages over the whole workload run.
 
 .. list-table::
    :header-rows: 1
@@ -1172,25 +1174,25 @@ workload run.
      - Slice
      - Top
    * - Setup, slow corner
-     - +0.941 ns
-     - +1.045 ns
+     - +0.993 ns
+     - +0.989 ns
    * - Hold, fast corner, every mode
-     - +0.115 ns
-     - +0.097 ns
+     - +0.108 ns
+     - +0.081 ns
    * - Power, steady state (whole run)
      - 25.36 mW (21.27 mW)
-     - 108.14 mW (91.48 mW)
+     - 108.38 mW (91.72 mW)
    * - Static drop (worse rail), steady state, at 1 and 1.25 times its power
      - 0.038%, 0.048%
-     - 0.757%, 0.946%
+     - 0.770%, 0.962%
    * - Worst current density, of the derated limit, steady state
-     - 12.98%
-     - 29.27%
+     - 12.95%
+     - 31.83%
 
-Plan the chip's supply for the steady state's 108.14 mW, not for the
-whole-run figure. Four of the top's logic cells stand up to 177.3 um from a
-spare cluster, beyond the plan's 160 um, in the channel between ``u_slice1``
-and ``u_slice2`` near x 1,503 um.
+Plan the chip's supply for the steady state's 108.38 mW, not for the
+whole-run figure. Six of the top's logic cells stand 161.0 to 170.5 um from a
+spare cluster, beyond the plan's 160 um, in the three channels between the
+slices.
 
 Hand-off
 --------

@@ -369,7 +369,7 @@ Where requests meet
        end.
    * - ``rst_n`` during an MBIST run
      - the reset ends the run without an answer, and done reads 0 until a
-       start given again has run
+       new start is answered
    * - CTRL.ENABLE set while MBIST is busy
      - accepted, but no ``ensemble_start`` is given until the run is done
    * - Bank swap against the writer

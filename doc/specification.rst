@@ -310,7 +310,7 @@ after the synchronized done has been seen low and then high, so a status read
 right after a new start never returns the previous run's result.
 
 A core reset clears the controller's done, fail and refused bits, and the MBIST
-register captures 0x0000 from then until a new run ends. ``trst_n`` and the
+register captures 0x0000 from then until a new start is answered. ``trst_n`` and the
 Test-Logic-Reset state act alike. After either with no run under way, done
 reads 0 until a run ends, and a run under way when the TAP is reset still
 reports done when it ends.
@@ -535,12 +535,13 @@ Revision 3
 
 Revision 3 is the next full mask set. It carries release 1.3's change in the
 RTL, so that the RTL, the bench and the layout agree again without a patch.
-``rtl/`` holds release 1.3's RTL patch with the IDCODE version set to 3, and
-with the version set back to 2 it is line for line release 1.3's patched copy
-(``make revision-3-diff``). The slice is release 1.2's. The top is synthesized
-and laid out anew from the folded RTL with release 1.2's flow and
+``rtl/`` holds release 1.3's RTL patch with the IDCODE version set to 3 and
+the fixes of the top's resets and crossings (sections Memory BIST and Clocks,
+resets and modes). The slice's RTL is release 1.2's, and the slice is laid
+out anew with the clock trunk rule to every first clock gate. The top is
+synthesized and laid out anew from that RTL with release 1.2's flow and
 constraints, so its cells and wiring differ from release 1.3's while its
-function, ports, outline, pins, taps and macros are the same.
+ports, outline, pins, taps and macros are the same.
 
 Power at the peak workload is taken over the workload run's steady state, in
 which every line fills one bank while the other is processed at the full gate

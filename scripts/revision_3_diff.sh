@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Revision 3's RTL and bench against release 1.3's patched copies
+# Revision 3's RTL and bench against release 1.3's patched copies. It passes at ee0b799, before the
+# reset and crossing fixes; this tree's rtl/ holds those fixes, so it is no check of this tree.
 
 set -euo pipefail
 
