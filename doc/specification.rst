@@ -310,10 +310,10 @@ after the synchronized done has been seen low and then high, so a status read
 right after a new start never returns the previous run's result.
 
 A core reset clears the controller's done, fail and refused bits, and the MBIST
-register captures 0x0000 from then until a new start is answered. ``trst_n`` and the
-Test-Logic-Reset state act alike. After either with no run under way, done
-reads 0 until a run ends, and a run under way when the TAP is reset still
-reports done when it ends.
+register captures 0x0000 from then until a new start is answered. ``trst_n``
+and the Test-Logic-Reset state act alike. After either with no run under way,
+done reads 0 until a start is answered, and a run under way when the TAP is
+reset still reports done when it ends.
 
 Clocks, resets and modes
 ------------------------

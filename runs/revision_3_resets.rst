@@ -70,7 +70,7 @@ Two behaviours remain and are documented in the interface, not mended:
 
 - A run that the controller has already taken when a core reset comes is
   ended by the reset without an answer, and the MBIST register reads 0x0000
-  until a new start's run ends. A start taken less than about 50 ns before the
+  until a new start is answered. A start taken less than about 50 ns before the
   reset is run again after it, with one answer. Running every cut start again
   would make the core reset unable to abort a run.
 - A CTRL.ENABLE write that lands in the two to three ``pclk`` edges before the
