@@ -291,5 +291,13 @@ record compared to ``t50``'s and passing; coverage 98.8% of lines and 98.5%
 of branches, mutants 26 of 30 and 18 of 20 with the same survivors, and every
 timing, power and layout figure as ``t50``'s.
 
-Not run on this layout: the kit's extra DRC rules on the top's GDS (``make
-drc-extra-top``), the two-step fill on the top, and the release runs.
+The kit's extra DRC rules passed on the working build's top GDS, whose final
+DEF is ``t50``'s byte for byte (``make drc-extra-top``, run ``t53``: 3 of 3
+items, 22 minutes at eight threads)::
+
+  PASS  drc          3 of 3 items passed, 1318 s
+          note: black boxes, not checked inside: pid_slice (passed in the working build's sign-off of the slice)
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+  SIGNOFF PARTIAL pid_top_extra (not signed off): 1 passed; not run: lock, design, ...
+
+Not run on this layout: the two-step fill on the top, and the release runs.

@@ -750,3 +750,13 @@ runs that decided something are linked from the last column.
      - 0
      - 223,712
      - :doc:`revision_3_resets`
+   * - t53
+     - ``pid_top``
+     - DRC of the working build's top GDS, whose final DEF is ``t50``'s byte for byte, with the kit's extra rules (``make drc-extra-top``, 8 threads, sign-off 1.6d): passed, 3 of 3 items, 22 minutes
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`revision_3_resets`
