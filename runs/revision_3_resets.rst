@@ -293,10 +293,11 @@ timing, power and layout figure as ``t50``'s.
 
 The kit's extra DRC rules passed on the working build's top GDS, whose final
 DEF is ``t50``'s byte for byte (``make drc-extra-top``, run ``t53``: 3 of 3
-items, 22 minutes at eight threads)::
+items, 22 minutes at eight threads; the slice's report that it names is the
+working build's sign-off of the slice, whose final DEF is ``r32``'s)::
 
   PASS  drc          3 of 3 items passed, 1318 s
-          note: black boxes, not checked inside: pid_slice (passed in the working build's sign-off of the slice)
+          note: black boxes, not checked inside: pid_slice (passed in build/signoff_slice_new/report.json)
           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
   SIGNOFF PARTIAL pid_top_extra (not signed off): 1 passed; not run: lock, design, ...
 
