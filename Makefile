@@ -317,7 +317,7 @@ SIGNOFF_CHECKS := check-clock-trunks check-clock-trunks-top current-density curr
 SIGNOFF_CHECKS_BAD := check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
   ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
   antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad \
-  eco-cells-bad eco-digest-bad eco-gds-compare-bad bridge-sim-bad tap-version-bad
+  eco-cells-bad eco-digest-bad eco-gds-compare-bad bridge-sim-bad tap-version-bad topmetal2-wide-top-bad
 
 .PHONY: signoff-checks signoff-checks-bad
 signoff-checks: $(SIGNOFF_CHECKS)
@@ -530,6 +530,7 @@ ci: model
 	$(MAKE) bridge-sim-bad
 	$(MAKE) tap-version
 	$(MAKE) tap-version-bad
+	$(MAKE) topmetal2-wide
 	$(MAKE) place LEVEL=pid_slice
 	$(MAKE) check-floorplan LEVEL=pid_slice
 	$(MAKE) check-floorplan-bad

@@ -501,6 +501,30 @@ tap-access-bad:
 	done
 	@echo "tap-access rejected a TopMetal2 box in a tap's corridor, a cut GDS and a missing one, as it must"
 
+# TopMetal2 space beside a wide line (the kit's rule TM2.bR), which the sign-off runs as an own deck
+
+.PHONY: topmetal2-wide topmetal2-wide-top-bad
+
+TOPMETAL2_DECK := signoff/rules/topmetal2_wide.drc
+TOPMETAL2_GDS ?= build/flow/pid_top/final/pid_top.gds
+TOPMETAL2_BAD := $(CHECKS_OUT)/topmetal2_wide_bad
+
+# the deck on drawn cases, each just inside or outside the rule's space, width and run
+topmetal2-wide:
+	$(FILL_PYTHON) tests/topmetal2_wide/run.py --deck $(TOPMETAL2_DECK) --out $(CHECKS_OUT)/topmetal2_wide
+
+# The deck must mark every pair of the signed-off top's TopMetal2 straps once their gap is narrowed
+# from 5.0 to 3.0 um, and nothing else.
+topmetal2-wide-top-bad:
+	rm -rf $(TOPMETAL2_BAD)
+	mkdir -p $(TOPMETAL2_BAD)
+	$(FILL_PYTHON) tests/topmetal2_wide/narrow_pairs.py $(TOPMETAL2_GDS) pid_top $(TOPMETAL2_BAD)/pid_top.gds \
+	  $(TOPMETAL2_BAD)/gaps.txt > $(TOPMETAL2_BAD)/narrow.log
+	tail -1 $(TOPMETAL2_BAD)/narrow.log
+	$(FILL_PYTHON) tests/topmetal2_wide/run.py --deck $(TOPMETAL2_DECK) --out $(TOPMETAL2_BAD) \
+	  --gds $(TOPMETAL2_BAD)/pid_top.gds --top pid_top --gaps $(TOPMETAL2_BAD)/gaps.txt
+	@echo "the TopMetal2 deck marked every narrowed pair of straps of the top, as it must"
+
 # Front-end and metal fill steps
 
 .PHONY: fill-steps fill-steps-bad
