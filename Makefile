@@ -313,7 +313,7 @@ SIGNOFF_CHECK_JOBS := 3
 SIGNOFF_CHECK_THREADS := 4
 SIGNOFF_CHECKS := check-clock-trunks check-clock-trunks-top current-density current-density-top flat-timing netlist-bist \
   scan-shift-final reset-x ir-report tap-access fill-steps check-idcode check-spares check-spares-top \
-  antenna-ratios-slice antenna-ratios-top bridge-sim tap-version
+  antenna-ratios-slice antenna-ratios-top bridge-sim tap-version check-floorplan-top-final
 SIGNOFF_CHECKS_BAD := check-clock-trunks-bad check-clock-trunks-top-bad current-density-bad flat-timing-bad netlist-bist-bad \
   ir-report-bad tap-access-bad fill-steps-bad check-idcode-bad check-spares-bad \
   antenna-strict-slice-bad antenna-strict-top-bad antenna-eco-bad \
@@ -548,9 +548,11 @@ ci: model
 # ---------------------------------------------------------------------------
 
 .PHONY: abstract place-top cts-top grt-top route-top eco-top final-top views-top top-stage check-floorplan-top column-demand \
-  check-floorplan-top-bad check-clock-trunks-top check-clock-trunks-top-bad
+  check-floorplan-top-bad check-floorplan-top-final check-clock-trunks-top check-clock-trunks-top-bad
 
 TOP_THREADS := 5
+# space between the two TopMetal2 straps of a pair after the eco stage's pair step (um; the kit's rule TM2.bR)
+TOP_PAIR_GAP := 5.0
 # fill cells farther than this from every other cell, in runs of at least this along a row, are taken
 # out after routing (um)
 TOP_THIN_CLEARANCE := 5
@@ -640,7 +642,7 @@ TOP_COMMON_INPUTS := $(TOP_RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/pid_to
 TOP_STAGE_FILES_cts := flow/pid_top/clock_tree.tcl
 TOP_STAGE_FILES_grt := flow/pid_top/slice_antennas.tcl flow/pid_top/global_route_repair.tcl flow/pid_top/hold_repair.tcl
 TOP_STAGE_FILES_route := flow/pid_top/thin_fillers.tcl
-TOP_STAGE_FILES_eco := $(LAYOUT_FILES_eco) $(SLICE_GDS_FILE)
+TOP_STAGE_FILES_eco := $(LAYOUT_FILES_eco) scripts/topmetal2_pairs.tcl signoff/pid_top.taps.toml $(SLICE_GDS_FILE)
 TOP_STAGE_FILES_final := scripts/fill.py $(SLICE_GDS_FILE)
 TOP_PLACE_FILES := $(filter-out $(foreach stage,cts grt route eco final,$(TOP_STAGE_FILES_$(stage))) flow/pid_top/views.tcl,\
   $(wildcard flow/pid_top/*))
@@ -648,7 +650,7 @@ TOP_PLACE_STAMP := $(TOP_PLACE)/.stamp-$(call top_hash,,$(TOP_COMMON_INPUTS) $(T
 TOP_CTS_STAMP := $(TOP_OUT)/cts/.stamp-$(call top_hash,$(TOP_PLACE_STAMP),$(TOP_STAGE_FILES_cts))
 TOP_GRT_STAMP := $(TOP_OUT)/grt/.stamp-$(call top_hash,$(TOP_CTS_STAMP) extra=$(TOP_HOLD_PIN_EXTRA),$(TOP_STAGE_FILES_grt))
 TOP_ROUTE_STAMP := $(TOP_OUT)/route/.stamp-$(call top_hash,$(TOP_GRT_STAMP) thin=$(TOP_THIN_CLEARANCE):$(TOP_THIN_MIN_RUN),$(TOP_STAGE_FILES_route))
-TOP_ECO_STAMP := $(TOP_OUT)/eco/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP) $(LAYOUT_SETTINGS_eco),$(TOP_STAGE_FILES_eco))
+TOP_ECO_STAMP := $(TOP_OUT)/eco/.stamp-$(call top_hash,$(TOP_ROUTE_STAMP) $(LAYOUT_SETTINGS_eco) pairs=$(TOP_PAIR_GAP),$(TOP_STAGE_FILES_eco))
 TOP_FINAL_STAMP := $(TOP_OUT)/final/.stamp-$(call top_hash,$(TOP_ECO_STAMP),$(TOP_STAGE_FILES_final))
 
 # The views are settled before the stamps are named, so each stage runs in a second make.
@@ -774,6 +776,9 @@ $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	THIN_ODB=$(TOP_RESULTS)/5_route.odb THIN_CLEARANCE=$(TOP_THIN_CLEARANCE) THIN_MIN_RUN=$(TOP_THIN_MIN_RUN) \
 	  $(TOP_PNR_RUN) flow/pid_top/thin_fillers.tcl > $(TOP_OUT)/eco/thin_fillers.log 2>&1 || { tail -20 $(TOP_OUT)/eco/thin_fillers.log; exit 1; }
 	grep "^thin fillers:" $(TOP_OUT)/eco/thin_fillers.log
+	PAIRS_ODB=$(TOP_RESULTS)/5_route.odb PAIRS_GAP=$(TOP_PAIR_GAP) PAIRS_TAPS=signoff/pid_top.taps.toml \
+	  $(TOP_PNR_RUN) scripts/topmetal2_pairs.tcl > $(TOP_OUT)/eco/topmetal2_pairs.log 2>&1 || { tail -20 $(TOP_OUT)/eco/topmetal2_pairs.log; exit 1; }
+	grep -E "^topmetal2 pairs: (moved|smallest|every)" $(TOP_OUT)/eco/topmetal2_pairs.log
 	$(call top_stage_report,eco,$(TOP_RESULTS)/5_route.odb)
 	touch $@
 
@@ -829,16 +834,26 @@ column-demand:
 	  --slice-lef $(SLICE_VIEWS)/pid_slice.lef --step 100 | tee $(TOP_OUT)/grt/column_demand.txt
 
 # floorplan rules of the top on its placed DEF
+# signoff/pid_top.taps.toml gives the final taps. On a DEF from before the TopMetal2 pair stage, the inner
+# taps stand the stage's shift nearer their edge: the grid's 3.0 um between the straps of a pair, widened
+# to TOP_PAIR_GAP. Run on the final DEF with TOP_CHECK_TAP_SHIFT=0 (check-floorplan-top-final).
 TOP_CHECK_DEF ?= $(TOP_PLACE)/pid_top.def
 TOP_CHECK_PIN_ORDER ?= flow/pid_top/pin_order.txt
+TOP_CHECK_TAP_SHIFT ?= 2.0
 
 check-floorplan-top:
 	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_TAPS=signoff/pid_top.taps.toml \
+	  CHECK_TAP_INNER_SHIFT=$(TOP_CHECK_TAP_SHIFT) \
 	  CHECK_CONFIG=flow/pid_top/config.mk CHECK_PIN_ORDER=$(TOP_CHECK_PIN_ORDER) CHECK_PIN_ORDER_TCL=flow/scripts/pin_order.tcl \
 	  $(TOP_PNR_RUN) scripts/check_floorplan_top.tcl
 
+# the same rules on the final DEF, whose taps the TopMetal2 pair stage has moved to where the taps file puts them
+check-floorplan-top-final:
+	$(MAKE) --no-print-directory check-floorplan-top TOP_CHECK_DEF=$(TOP_OUT)/final/pid_top.def TOP_CHECK_TAP_SHIFT=0
+
 # The same check on a copy of the placed top with u_slice2 turned MX must fail, and so must copies with
-# m_axis_tvalid moved up by 4.2 um, with two bits of m_axis_tdata swapped and with a VDD tap moved in x.
+# m_axis_tvalid moved up by 4.2 um, with two bits of m_axis_tdata swapped and with a VDD tap moved in x,
+# and the placed top checked as a final one, whose five inner taps the pair stage has not yet moved.
 check-floorplan-top-bad:
 	mkdir -p $(TOP_OUT)/bad
 	sed -E '/^ *- u_slice2 pid_slice/ s/ N ;/ FS ;/' $(TOP_PLACE)/pid_top.def > $(TOP_OUT)/bad/pid_top.def
@@ -866,6 +881,13 @@ check-floorplan-top-bad:
 	fi
 	grep "FAIL: tap of VDD at 1100.00 .* has moved" $(TOP_OUT)/bad/check_tap.log
 	@echo "check-floorplan-top rejected a supply tap moved in x, as it must"
+	if $(MAKE) check-floorplan-top TOP_CHECK_TAP_SHIFT=0 > $(TOP_OUT)/bad/check_inner.log 2>&1; then \
+	  echo "check-floorplan-top passed inner taps that the TopMetal2 pair stage has not moved"; exit 1; \
+	fi
+	test $$(grep -c "FAIL: tap of .* has moved" $(TOP_OUT)/bad/check_inner.log) -eq 5
+	grep "FAIL: tap of VDD at 660.00 27.34 has moved" $(TOP_OUT)/bad/check_inner.log
+	grep "FAIL: tap of VSS at 440.00 3689.62 has moved" $(TOP_OUT)/bad/check_inner.log
+	@echo "check-floorplan-top rejected the placed top's inner taps against the final taps, as it must"
 
 # trunk width and spacing of the top's clocks on the routed DEF
 TOP_TRUNK_DEF ?= $(TOP_OUT)/final/pid_top.def

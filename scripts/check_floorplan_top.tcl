@@ -82,6 +82,37 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 set edge_band [expr {[dict get $settings SLICE_NORTH] * $dbu}]
+
+# The file gives the taps of the final layout. Before the TopMetal2 pair stage (scripts/topmetal2_pairs.tcl)
+# moves the inner strap of each edge pair away from its partner, the inner taps stand CHECK_TAP_INNER_SHIFT um
+# nearer their edge: at each x of an edge, the tap of the two that lies farther from that edge.
+set inner_shift [expr {[info exists ::env(CHECK_TAP_INNER_SHIFT)] ? $::env(CHECK_TAP_INNER_SHIFT) : 0.0}]
+if {$inner_shift != 0} {
+  set die_top [expr {[$die yMax] / double($dbu)}]
+  set die_bottom [expr {[$die yMin] / double($dbu)}]
+  set shifted {}
+  foreach net [dict keys $expected] {
+    foreach point [dict get $expected $net] {
+      lassign $point x y
+      set north [expr {$die_top - $y < $y - $die_bottom}]
+      set distance [expr {$north ? $die_top - $y : $y - $die_bottom}]
+      set inner 0
+      foreach other_net [dict keys $expected] {
+        if {$other_net eq $net} continue
+        foreach other [dict get $expected $other_net] {
+          lassign $other ox oy
+          if {abs($ox - $x) >= 0.01} continue
+          set other_distance [expr {$north ? $die_top - $oy : $oy - $die_bottom}]
+          if {$other_distance < $distance} { set inner 1 }
+        }
+      }
+      if {$inner} { set y [format %.2f [expr {$north ? $y + $inner_shift : $y - $inner_shift}]] }
+      dict lappend shifted $net [list $x $y]
+    }
+  }
+  set expected $shifted
+  puts "supply taps: the inner taps expected $inner_shift um nearer their edge than $::env(CHECK_TAPS) gives"
+}
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} { fail "no supply pin $net"; continue }
