@@ -14,9 +14,10 @@ gds = "build/flow/pid_top/final/pid_top.gds"
 # The kit's extra rules run on one core and took 21 minutes on the top's 6.9 mm2 (run t39), so the
 # whole run leaves them out and make drc-extra-top runs them on the release GDS. The slice's own
 # runs keep them. The GDS carries the top's dummy fill and the slices' own, and the kit's density
-# rules judge the whole die. The kit's recommended rule TM2.bR, the space beside a wide TopMetal2
-# line, is not among the rules that the sign-off's DRC runs, so an own deck adds it
-# (own/topmetal2_wide/TM2.bR); make topmetal2-wide and topmetal2-wide-top-bad try it on bad inputs.
+# rules judge the whole die. The kit's deck checks its rule TM2.bR, the space beside a wide TopMetal2
+# line, but passed two wide lines side by side, the top's straps in pairs 3 um apart among them, so an
+# own deck checks that rule again (own/topmetal2_wide/TM2.bR); make topmetal2-wide and
+# topmetal2-wide-top-bad try it on bad inputs.
 [decks]
 extra_rules = false
 density = true

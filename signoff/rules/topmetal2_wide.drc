@@ -2,8 +2,8 @@
 #
 # The kit's layout rules (TopMetal2, rule TM2.bR) ask for a space of at least 5.0 um from a TopMetal2
 # line wider than 5.0 um to any other TopMetal2 shape, where the two run side by side for more than
-# 50.0 um, and leave inductor regions out. The sign-off's DRC runs the kit's main and extra rules but
-# not its recommended ones, so this deck adds that rule to it, under the rule's own name.
+# 50.0 um, and leave inductor regions out. The sign-off's DRC runs the kit's deck, whose check of this
+# rule passed the top's straps in pairs 3 um apart, so this deck checks the rule again, under its name.
 #
 # Inputs, as the sign-off passes them: $input (GDS), $top_cell, $report (marker database).
 
@@ -24,8 +24,8 @@ wide = checked.sized(-(wide_above / 2).um).sized((wide_above / 2).um)
 
 # A wide line against any other TopMetal2 shape, and two wide lines against each other. The first check
 # alone gives no marker for two wide lines side by side (the pairs in tests/topmetal2_wide/run.py), and
-# neither did the kit's own deck, run with its recommended rules on the same cases and on the top with
-# its straps' gaps narrowed to 3.0 um, so the wide parts are also checked against each other.
+# neither did the kit's deck on the same cases and on the top with its straps 3.0 um apart, so the wide
+# parts are also checked against each other.
 run = projection_limits((min_run + 0.001).um, nil)
 beside = checked.separation(wide, min_space.um, run) + wide.space(min_space.um, run)
 beside.output(
