@@ -851,6 +851,13 @@ check-floorplan-top:
 check-floorplan-top-final:
 	$(MAKE) --no-print-directory check-floorplan-top TOP_CHECK_DEF=$(TOP_OUT)/final/pid_top.def TOP_CHECK_TAP_SHIFT=0
 
+# the TopMetal2 pair step drawn at the south edge, where the grid meets a TopMetal1 pair: the routed top as
+# the grid lays it and the final top, side by side (doc/images/pid_top_rev3_topmetal2_pairs.png)
+.PHONY: picture-topmetal2
+picture-topmetal2:
+	$(FILL_PYTHON) scripts/picture_topmetal2.py --window 745 0 825 42 --out doc/images/pid_top_rev3_topmetal2_pairs.png \
+	  "as laid=$(TOP_OUT)/eco/pid_top_routed.gds" "final=$(TOP_OUT)/final/pid_top_unfilled.gds"
+
 # The same check on a copy of the placed top with u_slice2 turned MX must fail, and so must copies with
 # m_axis_tvalid moved up by 4.2 um, with two bits of m_axis_tdata swapped and with a VDD tap moved in x,
 # and the placed top checked as a final one, whose five inner taps the pair stage has not yet moved.
