@@ -13,7 +13,8 @@ This tree is revision 3, not a release. It carries release 1.3's function in
 the RTL and in every layer, with the fixes at the resets and crossings, and
 captures IDCODE 0x35049001. Both levels are laid out anew from that RTL
 (section Revision 3 below). The figures outside section Revision 3 are
-release 1.2's and 1.3's.
+release 1.2's and 1.3's, but for the supply taps and their corridors, which
+section Supply taps gives for this tree.
 
 This page goes with release 1.2 (commit ``e1a50ba``). Its figures come from
 the release runs, ``r27`` for ``pid_slice`` and ``t43`` for ``pid_top``
@@ -214,7 +215,11 @@ Supply taps
 Each rail enters at five taps, pins of 30 x 10 um on TopMetal2 that lie on the
 outer pairs of the block's TopMetal2 straps. They are listed in
 ``signoff/pid_top.taps.toml`` and in :doc:`Physical plan <physical>`, section
-Power grid. The coordinates are the taps' centres.
+Power grid. The coordinates are the taps' centres. The two straps of a pair
+stand 5 um apart, as the kit's rule TM2.bR asks beside lines this wide; in
+releases 1.0 to 1.3 they stood 3 um apart, and the inner taps (VSS north, VDD
+south) were 2 um nearer their edge, at y = 3,691.62 and 25.34 um. The outer
+taps and every tap's x are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -232,13 +237,13 @@ Power grid. The coordinates are the taps' centres.
    * - VSS
      - north
      - 440, 1,100, 1,760
-     - 3,691.62
-     - 3,686.62 to 3,696.62, the inner strap
+     - 3,689.62
+     - 3,684.62 to 3,694.62, the inner strap
    * - VDD
      - south
      - 660, 1,540
-     - 25.34
-     - 20.34 to 30.34, the inner strap
+     - 27.34
+     - 22.34 to 32.34, the inner strap
    * - VSS
      - south
      - 660, 1,540
@@ -252,7 +257,8 @@ TopVia2 cuts up into the tap. The block keeps a corridor free for each tap,
 from the tap to the die edge: no fill on TopMetal1 or TopMetal2, and the LEF
 leaves the corridor open in its TopMetal1 and TopMetal2 blockages. The free
 width is checked on the filled GDS (``make tap-access``, ``pid_top_tap_access.txt``
-in the hand-off, run ``t43``):
+in the hand-off, run ``t55``; release 1.2's run ``t43`` gave the same but for
+the inner taps' corridors, 2 um shorter):
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +274,7 @@ in the hand-off, run ``t43``):
    * - VSS north, x 440, 1,100, 1,760
      - TopMetal1
      - the tap's whole 30 um
-     - 42.66
+     - 44.66
    * - VSS south, x 660 and 1,540
      - TopMetal2
      - the tap's whole 30 um
@@ -276,7 +282,7 @@ in the hand-off, run ``t43``):
    * - VDD south, x 660 and 1,540
      - TopMetal1
      - the tap's whole 30 um
-     - 30.34
+     - 32.34
 
 The free width keeps the layer's spacing (TopMetal1 1.64 um, TopMetal2 2.0 um)
 from every shape of the other rail. Every tap keeps its whole 30 um: the east
@@ -1152,8 +1158,11 @@ Revision 3
 ----------
 
 Revision 3 carries release 1.3's function in the RTL and in every layer. Its
-ports, pin places and order, outline, taps, grid and macro places are
-release 1.2's, and so is the slice's RTL. The slice is laid out anew with
+ports, pin places and order, outline, the taps' x, the outer taps and macro
+places are release 1.2's, and so is the slice's RTL. Its top's TopMetal2 pairs
+stand 5 um apart, where release 1.2's stood 3 um apart against the kit's rule
+TM2.bR, and its inner taps 2 um farther from their edges (section Supply
+taps). The slice is laid out anew with
 the clock trunk rule to every first clock gate. The top was laid out anew from
 the folded RTL with the fixes at its resets and crossings, so its cells, tree
 and wiring differ from release 1.3's, and a metal change made for release 1.3
@@ -1161,8 +1170,10 @@ does not apply to it.
 IDCODE captures 0x35049001, so that software can tell it from release 1.3
 (0x25049001), which has the same registers.
 
-Its figures, from a clean checkout's ``make signoff`` (runs ``r32`` and
-``t50``; whole run ``r33`` and ``t51``), are these. Power is taken over the
+Its figures, from a clean checkout's ``make signoff`` (runs ``r35`` and
+``t55``, with the widened TopMetal2 pairs, equal to those of ``r32`` and
+``t50`` before them; whole run ``r33`` and ``t51``, on the layouts of ``r32``
+and ``t50``), are these. Power is taken over the
 workload's steady state, in which every line fills one bank while the other
 is processed at the gate rate; the figures of releases 1.0 to 1.3 on this
 page are averages over the whole workload run.

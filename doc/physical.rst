@@ -341,12 +341,30 @@ share with these ten pairs is given below.
 Widening the east column's straps to 20 um instead was tried in release 1.0
 and overflowed global routing, for the same reason.
 
-The TopMetal2 straps come in pairs of 10 um with 3 um between them, at a pitch
-that puts the outer pairs at the north and south edges of the core. The taps
-sit on those outer pairs. The chip's grid is planned on the taps' x, so the
-settings give them as absolute positions (``TAPS_NORTH``, ``TAPS_SOUTH``), the
-same on the narrower die of release 1.1 as in 1.0, and only the north taps'
-y follows the die height:
+The TopMetal2 straps come in pairs of 10 um, at a pitch that puts the outer
+pairs at the north and south edges of the core. The grid lays the two straps
+of a pair 3 um apart, and they run side by side across the whole die, while
+the kit's layout rules (TopMetal2, rule TM2.bR) ask for 5.0 um beside a
+TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. The
+top's flow is locked, so the eco stage widens the pairs on the routed
+database (``scripts/topmetal2_pairs.tcl``): in each of the 38 pairs it moves
+the inner strap, the one farther from the nearer of the north and south
+edges, 2 um away from its partner, with its TopVia2 cuts and the supply taps
+on it, and it fails if a cut would leave the TopMetal1 strap or slice pin
+under it, if a pair is still under 5.0 um apart, or if a tap then differs
+from ``signoff/pid_top.taps.toml``. Every earlier layout of the top, up to run
+``t53``, had the 3 um pairs, which break the rule along each pair. The
+sign-off's DRC runs the kit's deck, this rule included, and did not show it:
+that deck marks a narrow TopMetal2 line beside a wide one but not two wide
+lines side by side. The top's sign-off now also runs the rule as an own deck
+(``signoff/rules/topmetal2_wide.drc``, item ``own/topmetal2_wide/TM2.bR``)
+that checks both (``runs/revision_3_topmetal2.rst``). TopMetal1 has no such rule, and its pairs keep 3 um. The
+taps sit on the outer pairs. The chip's grid is planned on the taps' x, so
+the settings give them as absolute positions (``TAPS_NORTH``, ``TAPS_SOUTH``),
+the same on the narrower die of release 1.1 as in 1.0. The north taps' y
+follows the die height, and the pair step moved the inner taps, VSS on the
+north edge and VDD on the south, 2 um farther from their edge; the outer
+taps, which a chip reaches on TopMetal2, did not move:
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +374,16 @@ y follows the die height:
      - South edge (x, y in um)
    * - VDD
      - (440, 3704.62), (1100, 3704.62), (1760, 3704.62)
-     - (660, 25.34), (1540, 25.34)
+     - (660, 27.34), (1540, 27.34)
    * - VSS
-     - (440, 3691.62), (1100, 3691.62), (1760, 3691.62)
+     - (440, 3689.62), (1100, 3689.62), (1760, 3689.62)
      - (660, 12.34), (1540, 12.34)
 
-The top's floorplan check holds every tap to ``signoff/pid_top.taps.toml`` and
-fails on a tap moved in x (``check-floorplan-top-bad`` moves the VDD tap at
-x = 1,100 um by 10 um).
+The top's floorplan check holds every tap to ``signoff/pid_top.taps.toml``:
+the placed top with its inner taps 2 um nearer their edge, and the final top
+as the file gives them (``check-floorplan-top-final``). It fails on a tap
+moved in x (``check-floorplan-top-bad`` moves the VDD tap at x = 1,100 um by
+10 um), and on the placed top's taps held to the file as final ones.
 
 The static drop limit is 2% at 1.25 times the peak workload's power. Drop
 scales with current, so at the workload's own power the total is 1.6%, shared

@@ -760,3 +760,53 @@ runs that decided something are linked from the last column.
      - 0
      - -
      - :doc:`revision_3_resets`
+   * - r34
+     - ``pid_slice``
+     - the slice rebuilt from ``e3c0cc8``'s code in a new working build (``make views``) and signed off there: SIGNOFF PASS, 30 passed, record compared
+     - +0.993
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 369,466
+     - :doc:`revision_3_topmetal2`
+   * - t54
+     - ``pid_top``
+     - the top on ``r34``'s views with the eco stage's TopMetal2 pair step, working build: 38 straps and 5 taps moved, 1,458 TopVia2 arrays; the project's TM2.bR deck gave 38 markers on the routed top before the step and none on the final one; SIGNOFF PASS, 31 passed, record compared
+     - +0.989
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 223,712
+     - :doc:`revision_3_topmetal2`
+   * - t56
+     - ``pid_top``
+     - DRC of ``t54``'s filled top GDS with the kit's extra rules (``make drc-extra-top``, 4 threads, sign-off 1.6d): passed, 4 of 4 items (the project's TM2.bR deck, the GDS against the database, and the deck's 862 rules with density), 18 minutes
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`revision_3_topmetal2`
+   * - r35
+     - ``pid_slice``
+     - ``make signoff`` in a clean checkout of ``178a1a5``, empty build folder, locked files beside it: SIGNOFF PASS, 30 passed, record compared; final DEF equal to ``r34``'s byte for byte
+     - +0.993
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 369,466
+     - :doc:`revision_3_topmetal2`
+   * - t55
+     - ``pid_top``
+     - the top in the same ``make signoff``: SIGNOFF PASS, 31 passed, record compared, ``own/topmetal2_wide/TM2.bR`` passed; final DEF equal to ``t54``'s; every own check and bad input passed but ``check-spares-top`` (the same 6 cells as ``t50``), ``topmetal2-wide-top-bad`` with 38 markers on 38 gaps
+     - +0.989
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 223,712
+     - :doc:`revision_3_topmetal2`
